@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only
+the requirements and the plan. They worked concrete cases through it and reported only faults
+that they could show. A second review, of the same kind, came after the specification was
+written. The table keeps every finding, its fix and the test or run that covers it. Bench runs
+are named by their plusarg (``test=spi`` is the run ``+test=spi`` of the chip testbench).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``spi_miso`` was a push-pull pad. Four chips share the host's SPI bus, so the three
+       deselected chips drive MISO against the selected one and a payload read is corrupt.
+     - high
+     - ``sg13g2_IOPadTriOut16mA``, enabled only while ``spi_cs_n`` is low
+     - four-state simulation (``make xcheck``): ``spi_miso`` is Z whenever ``spi_cs_n`` is
+       high; the enable path is timed in func (``spi_miso`` output budget)
+   * - 2
+     - A single max-log datapath decoding nine SF9 codewords, then eight symbol-ordered prior
+       writes, took 30 to 31 cycles from a block's last bin word, over the 30-cycle bound.
+     - high
+     - one prior word per codeword, written as it leaves a decoder that takes a codeword a
+       cycle; prior writes go ahead of prefetch reads
+     - ``test=workload`` prints ``prior_latency_cycles`` (goal at most 30); an assertion in
+       the demapper's control checks every block in every run
+   * - 3
+     - At 32 lanes a slot's 32 words sat in one single-port bank, so a pass still took 32
+       cycles a symbol, and the area step to 32 lanes was under-estimated.
+     - medium
+     - slots striped over a bank pair in one macro row; estimate corrected
+     - ``test=workload`` prints ``pass_cycles_per_symbol`` and ``demap_lanes``; other
+       ``LANES`` values as recorded in runs/
+   * - 4
+     - The core soft reset did not reach the sample side, so samples taken during it landed
+       in the first windows after release.
+     - medium
+     - the core reset also holds the sample front end and both FIFO sides; the sample side
+       is released after the core side
+     - ``test=resets``
+   * - 5
+     - The SPI domain's reset was released through a synchronizer on the idle ``spi_sclk``, so
+       the first frame after ``rst_n`` lost bits and early status bits were stale.
+     - high
+     - frame logic reset by ``rst_n`` low or ``spi_cs_n`` high and held after ``rst_n`` until
+       ``spi_cs_n`` has been high; status byte moved to byte 1
+     - ``test=spi``, ``test=resets``
+   * - 6
+     - A self-test could start in mid-traffic and overwrite every word that the slot table,
+       decode queue and result pointers refer to.
+     - medium
+     - a self-test holds both soft resets around its use of the SRAMs; result reads return
+       not-ready meanwhile
+     - ``test=bist``
+   * - 7
+     - The sample reset was a level through a synchronizer on ``smp_clk``. With the clock
+       stopped the core side cleared alone and stale entries were read on release.
+     - medium
+     - asserted asynchronously in the sample domain, released on ``smp_clk``
+     - ``test=smp_stop``
+   * - 8
+     - Soft-reset bits and the sample reset synchronizer are scan flops, so shifting a 1
+       through them cleared thousands of chain bits.
+     - medium
+     - soft resets blocked in test mode; only ``rst_n`` resets during scan
+     - scan-shift simulation on the final netlist (not built yet: scan is stitched after the
+       first global placement)
+   * - 9
+     - Band A's west column and spine held about 80% local density while its east column was
+       empty.
+     - medium
+     - log magnitude and sync tracker moved to band A's east column
+     - placement density map in runs/; floorplan check in CI
+   * - 10
+     - The multiplier and decoder estimates were low.
+     - medium
+     - estimates raised; ``LANES`` set from the first synthesis
+     - first synthesis's cell count by unit in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The port marks no word as I or Q. A reset that ends between a channel's I and Q words
+       paired Q with the next I for good, which mirrors the spectrum, and the channel never
+       found a preamble again.
+     - high
+     - one I/Q phase bit per channel, cleared only by ``rst_n`` and toggled by every word,
+       dropped or not; the channelizer starts with I after ``rst_n``
+     - ``test=resets`` (a reset released between I and Q)
+   * - 12
+     - A channel that stopped in mid-packet kept its bin-store slots for good, and once all
+       96 were held no channel could lock again.
+     - high
+     - a locked packet is aborted on a window timeout, on disable and on a configuration
+       write; its slots and descriptor are freed and ``ABORTS`` counts it
+     - ``test=meet``
+   * - 13
+     - Power averaged over the sustained run left out nearly all demapper and decoder
+       current, since the decode of a full store takes 0.3% of it.
+     - medium
+     - the workload run marks the window in which the demapper iterates on a full store
+       while the transform serves all four channels, and power is taken over that window
+     - ``test=workload`` (``demap_window_start_ns``, ``demap_window_end_ns``) and the power
+       settings of the sign-off configuration
+   * - 14
+     - In a two-block packet the next pass's prefetch of a block could read its priors before
+       the current pass had rewritten them, so pass 2 repeated pass 1.
+     - medium
+     - a block's prefetch waits until every prior word of that block from the previous pass
+       is written
+     - ``test=iterate`` (a two-block packet near threshold, compared with the model)
+   * - 15
+     - Scan capture between clock domains was timed in no mode, since shift mode held
+       ``scan_en`` at 1.
+     - medium
+     - the flow's constraints leave ``scan_en`` free, so capture paths between domains are
+       timed on the scan clock, hold included
+     - shift-mode timing after the clock tree (open until the tree is built)
+   * - 16
+     - The status byte could disagree with what the core did with the same frame, because a
+       write reaches the core 1.6 us after the status is sampled.
+     - medium
+     - each request carries the ``READY`` bit that its frame showed; the core discards it if
+       it showed not ready, refuses it if the datapath has gone into reset since, and
+       reports a refusal in the next frame's status byte
+     - ``test=spi``

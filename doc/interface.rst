@@ -1,0 +1,550 @@
+Lauderdale-CSD interface
+========================
+
+Lauderdale-CSD takes channelized complex samples of four LPWAN channels from a gateway's
+channelizer, finds chirp-spread-spectrum packets on each channel, decodes them iteratively and
+keeps the decoded payloads in a result buffer that the host reads over SPI. This note gives
+everything that is seen at the pins and in the registers, with the numbers that verification
+needs. The algorithms behind it are in the design plan (doc/plan.rst), whose packet format and
+decoding rules are part of this specification.
+
+Pins
+----
+
+The chip has 64 pads, 16 on each side. Signal pads are listed below, supply pads in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Side
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - south
+     - \-
+     - core clock, 115 MHz; the scan clock (25 MHz) in test mode
+   * - ``rst_n``
+     - in
+     - south
+     - async
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - south
+     - static
+     - 1 selects test mode (scan); 0 in normal use
+   * - ``scan_en``
+     - in
+     - south
+     - ``clk``
+     - scan shift enable, used only in test mode
+   * - ``scan_in[5:0]``
+     - in
+     - south
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out[5:0]``
+     - out
+     - north
+     - ``clk``
+     - scan chain outputs; low outside test mode until scan is inserted
+   * - ``smp_clk``
+     - in
+     - west
+     - \-
+     - forwarded sample clock, 32 MHz
+   * - ``smp_valid``
+     - in
+     - west
+     - ``smp_clk``
+     - the word on ``smp_data`` is valid
+   * - ``smp_chan[1:0]``
+     - in
+     - west
+     - ``smp_clk``
+     - channel tag of the word
+   * - ``smp_data[11:0]``
+     - in
+     - west
+     - ``smp_clk``
+     - sample word, two's complement
+   * - ``spi_sclk``
+     - in
+     - east
+     - \-
+     - SPI clock, up to 10 MHz, idle low
+   * - ``spi_cs_n``
+     - in
+     - east
+     - ``spi_sclk``
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - east
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - tri-state out
+     - east
+     - ``spi_sclk``
+     - SPI data out; high impedance whenever ``spi_cs_n`` is high
+   * - ``irq``
+     - out
+     - east
+     - ``clk``
+     - interrupt, active high level
+   * - ``bist_start``
+     - in
+     - east
+     - async
+     - a rising edge starts a memory self-test
+   * - ``bist_done``
+     - out
+     - east
+     - ``clk``
+     - high from the end of a self-test until the next one starts or ``rst_n``
+   * - ``bist_fail``
+     - out
+     - east
+     - ``clk``
+     - high with ``bist_done`` when any memory failed
+
+``irq``, ``bist_done`` and ``bist_fail`` are levels that the host reads asynchronously. They change
+within 12 ns of a rising edge of ``clk`` at its pin. Every output is specified into 10 pF.
+
+Sample port
+-----------
+
+Each channel delivers complex samples at up to 500 ksps as two words, I then Q, each with the
+channel's tag on ``smp_chan``. Words are taken on the rising edge of ``smp_clk`` when ``smp_valid``
+is high. Words of different channels may interleave freely, and words of one channel may arrive
+in any cycles. The port carries at most 32 M words/s. Input setup and hold are given by the
+budgets of 14 ns maximum and 2 ns minimum input delay from the rising edge of ``smp_clk``.
+
+The chip keeps one I/Q phase bit for each channel. It tells whether the next word of that channel
+is an I word, and only ``rst_n`` clears it. Every word with a valid tag toggles the phase bit of its
+channel, also while the word is dropped, so that a word dropped during a soft reset or a self-test
+never swaps I and Q. The channelizer must start each channel with an I word after ``rst_n`` ends.
+
+A complex sample is accepted when its Q word arrives and the sample front end is out of reset and
+its FIFO has room. Otherwise both words of the sample are dropped and counted in ``SMP_DROPS``.
+Accepted samples of a channel that is not enabled are discarded later, in the core, without being
+counted.
+
+SPI
+---
+
+The SPI port is a slave in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising
+edge and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. The
+clock may run at up to 10 MHz, with ``spi_mosi`` and ``spi_cs_n`` valid 40 ns after the falling edge
+of ``spi_sclk`` at the latest, and ``spi_miso`` valid 35 ns after the falling edge. ``spi_miso`` is
+driven only while ``spi_cs_n`` is low, since four chips share the host's bus.
+
+A frame is four bytes long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - 0
+     - command: bit 7 set for a read, bits 6 to 0 the register address
+     - 0x00
+   * - 1
+     - ignored
+     - status byte
+   * - 2
+     - write data, bits 15 to 8
+     - read data, bits 15 to 8
+   * - 3
+     - write data, bits 7 to 0
+     - read data, bits 7 to 0
+
+The status byte is captured at the eighth rising edge of the frame and shifted out in byte 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 7
+     - ``READY``
+     - the core datapath is out of reset and no self-test runs
+   * - 6
+     - ``REFUSED``
+     - an earlier access that was shown ``READY`` was refused (see below)
+   * - 5
+     - ``IRQ``
+     - the ``irq`` pin is high
+   * - 4
+     - ``RESULT``
+     - the result buffer holds at least one record
+   * - 3
+     - ``BIST_BUSY``
+     - a self-test runs
+   * - 2
+     - ``BIST_DONE``
+     - as the ``bist_done`` pin
+   * - 1
+     - ``BIST_FAIL``
+     - as the ``bist_fail`` pin
+   * - 0
+     - \-
+     - 1, so that a missing chip (bus pulled low) reads 0x00
+
+A read request is sent to the core at the eighth rising edge, and a write request at the 32nd.
+Both carry the ``READY`` bit that the frame's status byte shows. A frame whose ``spi_cs_n`` rises
+before its 32nd rising edge sends no write, and a read frame cut short has no effect other than
+the read itself. ``spi_cs_n`` must stay high for at least 200 ns between frames.
+
+Registers fall into two groups. Configuration registers (``C`` in the map) belong to the core's
+configuration, which only ``rst_n`` resets, and take every access. Datapath registers (``D``) belong
+to the core datapath. An access to a datapath register has an effect only when the datapath can
+take it:
+
+- A frame whose status byte showed ``READY`` = 0 changes nothing, and a read returns 0x0000.
+- A frame that showed ``READY`` = 1 but reaches a datapath that has gone into reset or self-test
+  since is refused: it changes nothing, a read returns 0x0000, and ``REFUSED`` is set. The
+  host learns of it from the status byte of its next frame.
+- ``REFUSED`` is cleared when the core takes a request whose frame showed ``REFUSED`` = 1.
+
+Register map
+------------
+
+All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses not listed read
+0x0000. W1C marks bits that a write of 1 clears. Counters saturate at their maximum and are
+cleared by the datapath reset unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Group
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - C
+     - R
+     - 0xC5D1
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - C
+     - RW
+     - 0x0000
+     - bit 0 ``CORE_RESET``: holds the core datapath and the sample front end in reset while set;
+       bit 1 ``SMP_RESET``: holds the sample front end in reset while set; bit 2 ``BIST_RUN``:
+       a write of 1 starts a self-test, reads 0
+   * - 0x02
+     - ``STATUS``
+     - C
+     - R
+     - \-
+     - bit 0 ``READY``; bit 1 ``BIST_BUSY``; bit 2 ``BIST_DONE``; bit 3 ``BIST_FAIL``;
+       bit 4 ``RESULT``; bit 5 ``REFUSED``
+   * - 0x03
+     - ``IRQ_STATUS``
+     - C
+     - R/W1C
+     - 0x0000
+     - bit 0 a record was written; bit 1 a record was dropped; bit 2 a self-test ended;
+       bit 3 a sample was dropped; bit 4 a packet was lost or aborted
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - C
+     - RW
+     - 0x0000
+     - one enable for each bit of ``IRQ_STATUS``; ``irq`` = OR of the enabled status bits
+   * - 0x05
+     - ``BIST_MAP``
+     - C
+     - R
+     - 0x0000
+     - bit n set when SRAM n failed the last self-test (numbering in the plan)
+   * - 0x06
+     - ``SMP_DROPS``
+     - C
+     - R
+     - 0x0000
+     - sample words dropped at the sample port, reset only by ``rst_n``, wraps at 0xFFFF
+   * - 0x07
+     - ``CAPABILITY``
+     - C
+     - R
+     - LANES
+     - bits 7 to 0 the number of demapper lanes
+   * - 0x08
+     - ``RESULT_LEVEL``
+     - D
+     - R
+     - 0x0000
+     - words in the result buffer (0 to 256)
+   * - 0x09
+     - ``RESULT_DATA``
+     - D
+     - R
+     - \-
+     - the oldest word of the result buffer; the read removes it. Reads 0x0000 when empty
+   * - 0x0A
+     - ``PACKETS``
+     - D
+     - R
+     - 0x0000
+     - records written
+   * - 0x0B
+     - ``RECORD_DROPS``
+     - D
+     - R
+     - 0x0000
+     - records dropped because the result buffer had no room
+   * - 0x0C
+     - ``PACKET_LOSSES``
+     - D
+     - R
+     - 0x0000
+     - packets lost at lock because no bin-store slots or no descriptor were free, or
+       because the window grid could not be moved in time
+   * - 0x0D
+     - ``ABORTS``
+     - D
+     - R
+     - 0x0000
+     - locked packets aborted by timeout, a channel being disabled or reconfigured
+   * - 0x0E
+     - ``CRC_FAILS``
+     - D
+     - R
+     - 0x0000
+     - records written with a failed CRC after four passes
+   * - 0x0F
+     - ``OVERRUNS``
+     - D
+     - R
+     - 0x0000
+     - windows lost because the transform had not freed their half of the bank
+   * - 0x10
+     - ``PASS_CYCLES_LO``
+     - D
+     - R
+     - 0x0000
+     - bits 15 to 0 of the demapper's pass cycles, summed over all passes
+   * - 0x11
+     - ``PASS_CYCLES_HI``
+     - D
+     - R
+     - 0x0000
+     - bits 31 to 16 of the same sum
+   * - 0x12
+     - ``PASS_SYMBOLS``
+     - D
+     - R
+     - 0x0000
+     - symbols demapped, summed over all passes (wraps)
+   * - 0x13
+     - ``PRIOR_LATENCY``
+     - D
+     - R
+     - 0x0000
+     - largest prior-loop latency seen, in cycles
+   * - 0x14
+     - ``PASS_COUNT``
+     - D
+     - R
+     - 0x0000
+     - passes run
+   * - 0x20 + 8c
+     - ``CH_CONFIG`` (channel c = 0 to 3)
+     - C
+     - RW
+     - 0x0482
+     - bit 0 enable; bits 2 to 1 spreading factor (0: SF7, 1: SF8, 2: SF9); bits 5 to 4 coding
+       rate minus one (0 to 3 for 4/5 to 4/8); bits 11 to 8 preamble windows needed for
+       detection (2 to 15; 0 and 1 act as 2)
+   * - 0x21 + 8c
+     - ``CH_LENGTH``
+     - C
+     - RW
+     - 0x0010
+     - bits 7 to 0 payload length in bytes (1 to 255)
+   * - 0x22 + 8c
+     - ``CH_SYNC``
+     - C
+     - RW
+     - 0x0034
+     - bits 7 to 0 sync word; its high and low nibbles give the two sync symbols
+   * - 0x23 + 8c
+     - ``CH_THRESHOLD``
+     - C
+     - RW
+     - 0x0010
+     - bits 7 to 0 peak threshold T: a window has a peak when 4 x peak >= T x mean
+   * - 0x24 + 8c
+     - ``CH_TIMEOUT``
+     - C
+     - RW
+     - 0x1000
+     - bits 15 to 0: a locked packet is aborted when no window of its channel completes for
+       this many times 256 core cycles (0 disables the timeout)
+   * - 0x25 + 8c
+     - ``CH_STATE``
+     - D
+     - R
+     - 0x0000
+     - bits 2 to 0 tracker state (0 idle, 1 search, 2 preamble, 3 sync, 4 down, 5 align, 6 data);
+       bits 15 to 8 frequency offset of the last lock in bins, two's complement, saturated
+
+A write to a channel's ``CH_CONFIG``, ``CH_LENGTH`` or ``CH_SYNC`` aborts that channel's locked packet,
+if any, and counts it in ``ABORTS``. The host should configure a channel while it is disabled. A
+packet whose number of symbols (plan, packet format) exceeds 96 is never locked; the
+tracker counts it in ``PACKET_LOSSES``.
+
+Result records
+--------------
+
+The result buffer is a ring of 256 16-bit words. Each decoded packet leaves one record, written
+whole and made visible at once. The host reads ``RESULT_LEVEL`` and then reads the words one by
+one from ``RESULT_DATA``, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Contents
+   * - 0
+     - 15 to 14
+     - channel
+   * -
+     - 13
+     - 1 if the CRC passed
+   * -
+     - 12 to 10
+     - passes run, 1 to 4
+   * -
+     - 9 to 8
+     - spreading factor code, as in ``CH_CONFIG``
+   * -
+     - 7 to 0
+     - payload length L in bytes
+   * - 1
+     - 15 to 0
+     - frequency offset of the lock in bins, two's complement
+   * - 2 + i
+     - 7 to 0
+     - payload byte 2i
+   * -
+     - 15 to 8
+     - payload byte 2i + 1, or 0 past the end
+
+A record takes 2 + ceil(L / 2) words. A packet's record is written only if that many words are
+free when its decode starts; otherwise it is dropped and counted in ``RECORD_DROPS``. The payload
+is the dewhitened hard decision of the last pass run.
+
+Interrupts
+----------
+
+A status bit in ``IRQ_STATUS`` is set by its event and cleared by a write of 1. ``irq`` is high while
+any status bit whose enable is set in ``IRQ_ENABLE`` is set. An event in the same cycle as the
+write that clears its bit leaves the bit set.
+
+Memory self-test
+----------------
+
+A self-test runs March C- on all twelve SRAMs at the core clock and takes 5,124 core cycles. It is
+started by a rising edge of ``bist_start`` (synchronized to ``clk``; the pin must stay high for 40 ns
+and low for 40 ns) or by a write of 1 to ``CONTROL.BIST_RUN``. A start while a self-test runs is
+ignored. From one idle cycle before the SRAMs' test ports are selected until one idle cycle after,
+the test holds the core datapath and the sample front end in reset, because March C- overwrites
+every word that the slot table, decode queue and result pointers refer to. ``bist_done`` falls
+when the test starts and rises when it ends, with ``bist_fail`` valid. After a test the result
+buffer is empty and every channel searches afresh. The configuration survives.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Resets
+     - Minimum length
+   * - chip reset
+     - ``rst_n`` low
+     - everything, including configuration, the phase bits and ``SMP_DROPS``
+     - 1 us, with ``clk`` and ``smp_clk`` running; 1 us after ``clk`` starts at power-up
+   * - core reset
+     - ``CONTROL.CORE_RESET`` set
+     - core datapath (trackers, bin store, decode queue, demapper, decoder, result buffer
+       pointers, datapath counters), the sample front end and both sides of the sample FIFO
+     - 200 ns (two SPI frames always exceed it)
+   * - sample reset
+     - ``CONTROL.SMP_RESET`` set
+     - the sample front end and both sides of the sample FIFO; takes effect with
+       ``smp_clk`` stopped
+     - 200 ns, of which 100 ns with ``smp_clk`` running before the bit is cleared
+   * - self-test hold
+     - a self-test
+     - as the core reset
+     - set by the test itself
+   * - frame reset
+     - ``spi_cs_n`` high
+     - the SPI frame shifter
+     - 200 ns
+
+The SPI frame logic is reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high. After ``rst_n`` it stays
+in reset until ``spi_cs_n`` has been high, so a frame that began during the chip reset is ignored up
+to its end. In test mode the soft resets and the self-test hold are blocked, and the reset
+synchronizers pass ``rst_n`` straight through, so that only ``rst_n`` resets during scan.
+
+The sample front end leaves reset after the core side of the FIFO, so that no sample written during
+a reset reaches a window after it. After any reset of the datapath every channel searches afresh
+with a new window grid, and no sample that arrived before the reset ended appears in a window.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - sample write and transform access to one sample bank in one cycle
+     - the sample write goes first; the transform waits one cycle
+   * - demapper read and log-magnitude write to one bin-store bank
+     - the demapper read goes first; the log-magnitude pass waits
+   * - prior write and prior prefetch in one cycle
+     - the write goes first
+   * - prefetch of a block's priors and the previous pass's writes of that block
+     - the prefetch waits until every word of the block has been written
+   * - result write by the decoder and ``RESULT_DATA`` read in one cycle
+     - the write goes first; the read is served in the next free cycle, within the frame's
+       dummy byte
+   * - sample FIFO full
+     - the sample is dropped and counted in ``SMP_DROPS``
+   * - a channel's window completes while the transform still holds the other half of its
+       bank
+     - the completed window is dropped and counted in ``OVERRUNS``; a locked packet of that
+       channel is aborted
+   * - no free bin-store slots or descriptors at lock
+     - the packet is not locked and is counted in ``PACKET_LOSSES``; the tracker searches again
+   * - result buffer without room for a record
+     - the record is dropped and counted in ``RECORD_DROPS``; the packet's slots are freed
+   * - ``RESULT_DATA`` read from an empty buffer
+     - reads 0x0000 and changes nothing
+   * - SPI access to a datapath register during a reset or self-test
+     - as in the SPI section: no effect, and ``REFUSED`` if the frame had shown ``READY``
+   * - configuration write while the channel is locked
+     - the locked packet is aborted and counted in ``ABORTS``
+   * - ``bist_start`` or ``BIST_RUN`` during a self-test
+     - ignored
+   * - two packets completed on different channels in one cycle
+     - queued in channel order

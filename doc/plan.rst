@@ -1,0 +1,407 @@
+Lauderdale-CSD design plan
+==========================
+
+Lauderdale-CSD is a four-channel chirp-spread-spectrum demodulator for LPWAN gateways, built flat
+in IHP SG13G2 with its pad ring at 115 MHz. A 16-channel gateway carries four of them. This plan
+is the specification of the chip's function, down to every bit that the reference model and the
+testbench check, together with its floorplan, clocking and power grid. What is seen at the pins
+and registers is in doc/interface.rst.
+
+Data flow
+---------
+
+Samples arrive on the west port, are paired into complex samples and cross into the core clock
+through an asynchronous FIFO. The sample writer fills one window of 2^SF samples per channel in
+that channel's sample bank. A full window is dechirped and transformed by the shared FFT engine in
+place, and reduced to a 4-bit log magnitude per bin. The sync tracker reads each window's peak.
+Once a packet is locked, the log magnitudes of its data symbols go to the bin store. A complete
+packet is queued for the demapper and block decoder, which iterate up to four passes and write
+the payload to the result buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - sample front end
+     - ``smp_frontend``, ``smp_fifo``
+     - clk_smp, clk_core
+     - pairs I and Q words per channel, drops words in reset, writes the 8-entry FIFO
+   * - sample writer
+     - ``smp_writer``
+     - clk_core
+     - fills each channel's window, moves the window grid on command, hands full windows on
+   * - oscillator
+     - ``oscillator``
+     - clk_core
+     - chirp reference and FFT twiddles from one sine table
+   * - FFT engine
+     - ``fft_engine``
+     - clk_core
+     - dechirp pass, radix-2 passes and log-magnitude pass, in place in the sample bank
+   * - complex multiplier
+     - ``complex_multiplier``
+     - clk_core
+     - 16 x 16-bit complex multiply in three pipeline stages
+   * - log magnitude
+     - ``log_magnitude``
+     - clk_core
+     - magnitude, peak, mean, 4-bit log magnitude, peak test
+   * - sync tracker
+     - ``sync_tracker``
+     - clk_core
+     - preamble, sync word and downchirp detection, timing and frequency offset, per channel
+   * - bin-store manager
+     - ``bin_store_manager``, ``bin_store``
+     - clk_core
+     - slot allocation and chaining, decode queue, bank arbitration
+   * - demapper
+     - ``demapper``
+     - clk_core
+     - LANES lanes, compare trees, extrinsic bit likelihoods
+   * - block decoder
+     - ``block_decoder``
+     - clk_core
+     - deinterleave, soft Hamming decode, extrinsic priors
+   * - packet checker
+     - ``packet_checker``
+     - clk_core
+     - hard decisions, dewhitening, CRC, records
+   * - SPI and registers
+     - ``spi_slave``, ``register_file``, ``result_buffer``
+     - clk_spi, clk_core
+     - frames, register map, result ring, interrupt
+   * - memory BIST
+     - ``bist_sequencer``, collars in the SRAM wrappers
+     - clk_core
+     - March C- on all twelve SRAMs
+   * - clocks, resets, test
+     - ``clock_reset``
+     - all
+     - reset synchronizers, test clock muxes, soft resets
+
+The cells of the first synthesis, by unit, and the choice of ``LANES`` that follows from them are
+recorded in runs/.
+
+Packet format
+-------------
+
+A channel carries complex baseband samples at one sample per chip. For a spreading factor SF the
+symbol has N = 2^SF chips. A packet is, in order:
+
+- a preamble of 6 to 16 upchirps (symbol value 0);
+- two sync symbols, whose values are 8 times the high and then the low nibble of the sync word;
+- 2.25 downchirps;
+- the data symbols.
+
+The header is implicit: spreading factor, coding rate 4/(4+CR) and payload length L come from
+the channel's registers.
+
+Chirps
+~~~~~~
+
+The reference upchirp is u[n] = exp(j 2 pi (n^2 / (2N) - n / 2)) for n = 0 to N-1. A symbol of
+value s is u[(n + s) mod N], and a downchirp is the complex conjugate of u[n]. Dechirping a
+symbol s against the conjugate of u gives a tone exp(j 2 pi s n / N), whose FFT peaks at bin s.
+
+Coding
+~~~~~~
+
+1. The payload of L bytes is followed by a CRC-16 (polynomial 0x1021, initial value 0x0000, bits
+   taken most significant first, no final inversion), high byte first.
+2. The L + 2 bytes are whitened: byte i is XORed with w_i, the low eight bits of a 9-bit
+   register r that starts at 0x1FF. After each byte r is shifted eight times, each time as
+   r = (r >> 1) | ((r[0] XOR r[5]) << 8).
+3. Each byte gives two nibbles, low nibble first. Nibble k lies in codeword r = k mod SF of
+   block b = k div SF. The last block is filled with zero nibbles. A packet has
+   B = ceil(2 (L + 2) / SF) blocks and B (4 + CR) symbols, at most 96.
+4. A nibble d3 d2 d1 d0 becomes the codeword c = (d0, d1, d2, d3, p0, ...) of 4 + CR bits, bit
+   j = 0 first. With ^ for XOR: CR = 4 gives p0 = d0^d1^d2, p1 = d1^d2^d3, p2 = d0^d1^d3,
+   p3 = d0^d2^d3; CR = 3 the first three of these; CR = 2 the first two; CR = 1 the single
+   parity p0 = d0^d1^d2^d3.
+5. Block b holds symbols j = 0 to 3 + CR. Bit (r + j) mod SF of symbol j's value v_j is bit j
+   of codeword r.
+6. The symbol sent is s_j with gray(s_j) = v_j, where gray(x) = x ^ (x >> 1).
+
+Window transform
+----------------
+
+Every number in this section is exact: the model and the RTL agree bit for bit.
+
+Sine table
+~~~~~~~~~~
+
+Angles are counted in 1/1024 of a turn. Q(i) = round(32767 sin(pi i / 512)) for i = 0 to 256,
+rounding half away from zero. For a phase p in 0 to 1023 with quadrant q = p div 256 and
+offset f = p mod 256: sin(p) is Q(f), Q(256 - f), -Q(f), -Q(256 - f) for q = 0 to 3, and
+cos(p) = sin((p + 256) mod 1024).
+
+Complex multiply
+~~~~~~~~~~~~~~~~
+
+``cmul(a, w)`` multiplies a 16-bit complex value a by a 16-bit complex w (Q1.15). Each part is
+(a_re w_re - a_im w_im + 2^14) >>> 15 and (a_re w_im + a_im w_re + 2^14) >>> 15, each
+saturated to 16 bits. ``>>>`` is the arithmetic shift (floor).
+
+Dechirp pass
+~~~~~~~~~~~~
+
+Samples are the 12-bit words sign-extended to 16 bits. Sample n of the window is multiplied by
+the reference r[n] = (cos P[n], -sin P[n]) in up mode and (cos P0[n], sin P0[n]) in down mode,
+with
+
+- P0[n] = (512 n^2 / N - 512 n) mod 1024,
+- P[n] = (P0[n] + 1024 c n / N) mod 1024, where c is the channel's frequency offset in bins
+  (signed, |c| < N/4).
+
+Up mode serves every window but the downchirp window, which the tracker marks for down mode.
+
+FFT
+~~~
+
+The transform is a radix-2 decimation-in-frequency FFT of N points, in place, with natural
+input order and bit-reversed output order. Stage s = 0 to SF-1 has half-span h = N / 2^(s+1)
+and pairs the points i and i + h for i with bit (SF-1-s) of i clear. With t = i mod h and the
+twiddle W = (cos(1024 t / (2h)), -sin(1024 t / (2h))):
+
+- a' = (a + b) >>> 1, each part;
+- b' = cmul((a - b) >>> 1, W), with the subtraction and shift done in 17 bits.
+
+For h = 1 the twiddle is 1 and b' = (a - b) >>> 1. Bin k of the result lies at position
+bitrev_SF(k).
+
+Log magnitude
+~~~~~~~~~~~~~
+
+- mag(k) = max(|re|, |im|) + (min(|re|, |im|) >> 1), 17 bits.
+- lc(m) = 0 for m < 2, else 2 msb(m) + bit (msb(m) - 1) of m, where msb is the position of
+  the leading one.
+- The peak is the bin with the largest magnitude, the lowest bin on a tie. pc = lc(peak).
+- metric(k) = max(0, 15 - (pc - lc(mag(k)))), 4 bits.
+- The window has a peak when 4 mag(peak) >= T (S >> SF), with S the sum of all N
+  magnitudes and T the channel's threshold.
+
+A bin word w holds bins 16w to 16w + 15, bin 16w + i in bits 4i + 3 to 4i. A window gives N/16
+bin words.
+
+Sync tracker
+------------
+
+The tracker keeps one state machine per channel and reads the summary of each window: channel,
+mode, start (the channel's sample count at the window's first sample, 16 bits), peak bin and the
+peak test. Bins are compared modulo N, and "near" means within one bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - On a window
+   * - IDLE
+     - channel disabled; goes to SEARCH when enabled
+   * - SEARCH
+     - counts windows with a peak, each near the one before; at the preamble count it takes the
+       last peak as ``up`` and goes to PREAMBLE. A window without a peak, or not near, restarts
+       the count (at 1 if it has a peak)
+   * - PREAMBLE
+     - stays while the peak is near ``up``; else, if peak - ``up`` is near 8 x the sync word's high
+       nibble, goes to SYNC, else to SEARCH
+   * - SYNC
+     - if peak - ``up`` is near 8 x the low nibble, marks the channel's next window for down
+       mode and goes to DOWN, else to SEARCH
+   * - DOWN
+     - takes the window's peak as ``down``, computes the offsets and the start of data, reserves
+       slots and goes to ALIGN (or to SEARCH when the packet is lost)
+   * - ALIGN
+     - ignores windows until the one whose start is the data start, which is DATA's first
+   * - DATA
+     - stores the window's bins in the packet's next slot when its start is the data start plus
+       N times the symbol index; after the last symbol queues the packet and goes to SEARCH
+       with the offset cleared
+
+Offsets. With sum = (``up`` + ``down``) mod N and c1 = sum >> 1, the frequency offset c is c1 if
+c1 < N/4, else c1 - N/2. The lag is d = (``up`` - c) mod N and e = d if d < N/2, else d - N. The
+data start is the down window's start + 9N/4 - e, modulo 2^16. The tracker sends it to the sample
+writer, which starts a new window exactly there and drops the partial window it was filling.
+
+A window at a lag within about N/16 of N/2 holds two symbols in nearly equal parts, and the
+sync word may then be missed. The tests keep clear of that case.
+
+Decoding
+--------
+
+The demapper and decoder run one packet at a time, in queue order, for at most four passes. A
+pass demaps every block of the packet in order. Pass 1 uses zero priors.
+
+Demapper
+~~~~~~~~
+
+For symbol j of a block, bin k has metric m_k (4 bits). The priors pi_i (7-bit signed) of the
+symbol's SF bits come from the decoder's last pass. With g = gray(k):
+
+- M_k = m_k + sum over i with bit i of g set of pi_i;
+- L_i = max over k with g_i = 1 of M_k - max over k with g_i = 0 of M_k;
+- the extrinsic value is e_i = L_i - pi_i, saturated to -64 .. 63.
+
+Block decoder
+~~~~~~~~~~~~~
+
+For codeword r of block b, input x_j = e of bit (r + j) mod SF of symbol j, for j = 0 to 3 + CR.
+
+- For each of the 16 codewords c, score(c) = sum over j with c_j = 1 of x_j.
+- A_j = max over c with c_j = 1 of score - max over c with c_j = 0 of score.
+- The extrinsic prior is E_j = A_j - x_j, saturated to -64 .. 63, and becomes pi of bit
+  (r + j) mod SF of symbol j in the next pass.
+- The hard decision of data bit d_i (i = 0 to 3) is 1 when A_i > 0.
+
+Prior memory word SF b + r holds E_j in bits 7j + 6 to 7j. The block's words are read before
+the block is demapped again, and each is rewritten as its codeword leaves the decoder. The
+prior loop, from a block's last bin-word read to the write of its last prior word, takes at
+most 30 cycles; an assertion checks every block.
+
+Packet checker
+~~~~~~~~~~~~~~
+
+Each pass rebuilds the L + 2 bytes from the hard decisions, dewhitens them and checks the CRC.
+The packet stops after a pass whose CRC matches, or after pass 4. Its record (doc/interface.rst)
+gives the passes run and the last pass's bytes.
+
+Throughput
+~~~~~~~~~~
+
+A pass reads LANES/16 bin words a cycle, with no bubble between symbols or between the blocks of
+a pass of two or more blocks, so an SF9 symbol takes 512/LANES cycles. The pass cycles are
+counted from a pass's first bin-word read to its last, inclusive, and summed in
+``PASS_CYCLES``; ``PASS_SYMBOLS`` sums the symbols.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Macro
+     - Use
+   * - 0 to 3
+     - ``u_sample_bank0`` to ``3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - channel c's windows: words 0 to 255 and 256 to 511 are the two halves, point 2m of a
+       window in bits 63 to 32 of word m and point 2m + 1 in bits 31 to 0, each I in the upper
+       and Q in the lower 16 bits
+   * - 4 to 9
+     - ``u_bin_bank0`` to ``5``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 96 slots of 32 bin words: slot s lies in banks 2p and 2p + 1 with p = s div 32, its
+       word w at address 16 (s mod 32) + (w >> 1) of bank 2p + (w & 1)
+   * - 10
+     - ``u_prior_mem``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - priors of the packet being decoded, one word per codeword
+   * - 11
+     - ``u_result_mem``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - the result ring
+
+Each macro sits in a wrapper (``sram_512x64``, ``sram_256x16``) with its clock gate, its BIST
+collar and a register on every read-data bit. A read issued in cycle t is in that register
+in cycle t + 2. ``A_DLY`` is tied high.
+
+Unit interfaces
+---------------
+
+All of ``lauderdale_core`` but the sample front end and the SPI shifter runs on clk_core. The
+signals between units are listed by boundary. ``valid``/``ready`` pairs transfer in a cycle where
+both are high.
+
+Sample FIFO to sample writer: ``fifo_empty``, ``fifo_pop``, ``fifo_data[25:0]`` = {channel[1:0],
+I[11:0], Q[11:0]}; the head entry is shown while ``fifo_empty`` is low and ``fifo_pop`` removes it.
+
+FFT engine to packet finder (``sync_tracker`` and ``bin_store_manager``):
+
+- summary, before the window's bin words: ``win_valid``, ``win_ready``, ``win_chan[1:0]``,
+  ``win_mode``, ``win_start[15:0]``, ``win_peak_bin[8:0]``, ``win_peak_ok``, ``win_lost`` (the
+  window was dropped by an overrun; the other fields but the channel are then invalid and no bin
+  words follow);
+- bin words: ``bin_valid``, ``bin_ready``, ``bin_word[4:0]``, ``bin_data[63:0]``, ``bin_last``, in any
+  order of ``bin_word``.
+
+Packet finder to FFT engine and sample writer: ``trk_down[3:0]`` (the channel's next window in
+down mode, read when its transform starts), ``trk_cfo[3:0][9:0]``, ``realign_valid``,
+``realign_chan[1:0]``, ``realign_start[15:0]`` and back ``realign_miss[3:0]`` when the start had
+already passed.
+
+Packet finder to decoder:
+
+- queue: ``pkt_valid``, ``pkt_ready``, ``pkt_id[2:0]``, ``pkt_chan[1:0]``, ``pkt_sf[1:0]``, ``pkt_cr[1:0]``,
+  ``pkt_length[7:0]``, ``pkt_symbols[6:0]``, ``pkt_first_slot[6:0]``, ``pkt_cfo[9:0]``;
+- slot chain: ``link_slot[6:0]`` gives ``link_next[6:0]`` in the same cycle;
+- bin reads: ``bs_rd_valid``, ``bs_rd_slot[6:0]``, ``bs_rd_word[4:0]``; ``bs_rd_data[64 x LANES/16 - 1:0]``
+  (at least 64 bits) with ``bs_rd_data_valid`` exactly four cycles later, with priority over writes;
+- release: ``pkt_done``, ``pkt_done_id[2:0]`` frees the packet's slots and descriptor.
+
+Decoder to result buffer: ``res_free[8:0]``, ``res_wr_en``, ``res_wr_offset[7:0]`` (from the write
+pointer), ``res_wr_data[15:0]``, ``res_commit`` with ``res_commit_len[7:0]``.
+
+Configuration, from ``register_file``, constant while a channel is disabled: ``cfg_enable[3:0]``,
+``cfg_sf[3:0][1:0]``, ``cfg_cr[3:0][1:0]``, ``cfg_length[3:0][7:0]``, ``cfg_preamble[3:0][3:0]``,
+``cfg_sync[3:0][7:0]``, ``cfg_threshold[3:0][7:0]``, ``cfg_timeout[3:0][15:0]``, ``cfg_write[3:0]``
+(a pulse when the channel's configuration is written). Events to the register file are one-cycle
+pulses; measurements are values.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - clk_core
+     - ``clk``
+     - 8.695 ns
+     - everything but the two below
+   * - clk_smp
+     - ``smp_clk``
+     - 31.25 ns
+     - sample front end and the FIFO's write side
+   * - clk_spi
+     - ``spi_sclk``
+     - 100 ns
+     - SPI frame shifter
+   * - clk_scan
+     - ``clk``
+     - 40 ns
+     - every register in test mode
+
+The three clocks are asynchronous to each other. In test mode the sample and SPI domains are
+switched to ``clk`` by clock muxes. Crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - sample words to core
+     - FIFO of 8 entries, Gray pointers through two-flop synchronizers, data qualified by the
+       synchronized pointer
+   * - SPI requests and write data to core
+     - toggle request through a synchronizer, data held until acknowledged
+   * - core read data to SPI
+     - held stable and qualified by the synchronized acknowledge, within the dummy byte
+   * - core status to the status byte
+     - two-flop synchronizers on clk_spi
+   * - ``SMP_DROPS`` count to core
+     - Gray count through two-flop synchronizers
+   * - ``rst_n``
+     - a reset synchronizer per domain, asynchronous assertion, synchronous release
+   * - ``bist_start``
+     - two-flop synchronizer on clk_core
+   * - soft resets to the sample domain
+     - asserted asynchronously, released through a two-flop synchronizer on clk_smp
+
+The chip is timed flat, so flat timing across a hierarchy does not arise.
