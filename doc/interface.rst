@@ -364,7 +364,7 @@ cleared by the datapath reset unless the table says otherwise.
      - ``CH_CONFIG`` (channel c = 0 to 3)
      - C
      - RW
-     - 0x0482
+     - 0x0402
      - bit 0 enable; bits 2 to 1 spreading factor (0: SF7, 1: SF8, 2: SF9); bits 5 to 4 coding
        rate minus one (0 to 3 for 4/5 to 4/8); bits 11 to 8 preamble windows needed for
        detection (2 to 15; 0 and 1 act as 2)

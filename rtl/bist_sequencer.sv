@@ -1,0 +1,144 @@
+// March C- sequencer driving the BIST collars of all twelve SRAMs in parallel.
+module bist_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bist_start,      // pin, asynchronous
+  input  logic        bist_run,        // CONTROL.BIST_RUN write, pulse
+  output logic        bist_hold,       // holds the datapath resets
+  // collar bus
+  output logic        bist_sel,
+  output logic        bist_en,
+  output logic        bist_we,
+  output logic [8:0]  bist_addr,
+  output logic        bist_data,
+  output logic        bist_cmp,
+  output logic        bist_clear,
+  input  logic [11:0] collar_fail,
+  // results
+  output logic        bist_busy,
+  output logic        bist_done,
+  output logic        bist_fail,
+  output logic [11:0] bist_map,
+  output logic        ev_bist_end      // pulse
+);
+
+  // START
+  // The synchronizer and the edge detector have no reset, so that they follow the pin
+  // while rst_n is low and a pin held high through the reset starts nothing.
+  logic pin_sync;
+  logic pin_last;
+  logic start;
+
+  sync_2ff u_start_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (bist_start),
+    .q     (pin_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    pin_last <= pin_sync;
+  end
+
+  assign start = (pin_sync & ~pin_last) | bist_run;
+
+  // MARCH STATE
+  // Elements 0 to 5: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0.
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  logic       marching;
+  logic [2:0] element;
+  logic       second_op;
+  logic [8:0] address;
+  logic [1:0] drain;               // collar and compare latency after the last read
+  logic       two_ops;
+  logic       descending;
+  logic       last_op_here;
+  logic       last_address;
+
+  assign two_ops      = (element != 3'd0) && (element != LAST_ELEMENT);
+  assign descending   = (element == 3'd3) || (element == 3'd4);
+  assign last_op_here = ~two_ops | second_op;
+  assign last_address = descending ? (address == 9'd0) : (address == 9'd511);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_busy   <= 1'b0;
+      bist_hold   <= 1'b0;
+      marching    <= 1'b0;
+      element     <= '0;
+      second_op   <= 1'b0;
+      address     <= '0;
+      drain       <= '0;
+      bist_clear  <= 1'b0;
+      bist_done   <= 1'b0;
+      bist_fail   <= 1'b0;
+      bist_map    <= '0;
+      ev_bist_end <= 1'b0;
+    end else begin
+      bist_clear  <= 1'b0;
+      ev_bist_end <= 1'b0;
+      if (!bist_busy) begin
+        if (start) begin
+          bist_busy  <= 1'b1;
+          bist_hold  <= 1'b1;
+          marching   <= 1'b1;
+          element    <= '0;
+          second_op  <= 1'b0;
+          address    <= '0;
+          drain      <= '0;
+          bist_clear <= 1'b1;
+          bist_done  <= 1'b0;
+          bist_fail  <= 1'b0;
+          bist_map   <= '0;
+        end
+      end else if (marching) begin
+        second_op <= two_ops & ~second_op;
+        if (last_op_here) begin
+          if (!last_address) begin
+            address <= descending ? address - 9'd1 : address + 9'd1;
+          end else if (element == LAST_ELEMENT) begin
+            marching <= 1'b0;
+          end else begin
+            element <= element + 3'd1;
+            address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
+          end
+        end
+      end else begin
+        // The collars see the last read one cycle late and compare two cycles after it.
+        drain <= drain + 2'd1;
+        if (drain == 2'd1) begin
+          bist_hold <= 1'b0;
+        end
+        if (drain == 2'd3) begin
+          bist_busy   <= 1'b0;
+          bist_done   <= 1'b1;
+          bist_fail   <= |collar_fail;
+          bist_map    <= collar_fail;
+          ev_bist_end <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // COLLAR BUS
+  always_comb begin
+    bist_sel  = marching;
+    bist_en   = marching;
+    bist_addr = address;
+    bist_we   = ~two_ops | second_op;
+    case (element)
+      3'd1, 3'd3: bist_data = second_op;
+      3'd2, 3'd4: bist_data = ~second_op;
+      default:    bist_data = 1'b0;
+    endcase
+    if (element == LAST_ELEMENT) begin
+      bist_we = 1'b0;
+    end
+    bist_cmp = marching & ~bist_we;
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !bist_sel || bist_hold);
+
+endmodule

@@ -1,0 +1,438 @@
+// Register map, SPI request handling, interrupt and event counters on the core clock.
+module register_file #(
+  parameter int LANES = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,             // configuration, rst_n only
+  input  logic             dp_rst_n,          // datapath counters
+  // SPI requests
+  input  logic             req_toggle,
+  input  logic             req_read,
+  input  logic [6:0]       req_addr,
+  input  logic [15:0]      req_wdata,
+  input  logic             req_ready,
+  input  logic             req_refused,
+  output logic             ack_toggle,
+  output logic [15:0]      rd_data,
+  output logic [6:0]       spi_status,
+  // control and interrupt
+  output logic             core_reset,
+  output logic             smp_reset,
+  output logic             bist_run,          // pulse
+  output logic             irq,
+  // self-test
+  input  logic             bist_busy,
+  input  logic             bist_done,
+  input  logic             bist_fail,
+  input  logic [11:0]      bist_map,
+  input  logic             ev_bist_end,
+  // result buffer
+  output logic             res_pop,           // pulse
+  input  logic             res_pop_valid,
+  input  logic [15:0]      res_pop_data,
+  input  logic [8:0]       res_level,
+  // sample port drop count, Gray-coded on clk_smp
+  input  logic [15:0]      drop_gray,
+  // events and measurements
+  input  logic             ev_record,
+  input  logic             ev_record_drop,
+  input  logic             ev_crc_fail,
+  input  logic             ev_pass,
+  input  logic             ev_packet_lost,
+  input  logic             ev_abort,
+  input  logic             ev_overrun,
+  input  logic [31:0]      pass_cycles,
+  input  logic [15:0]      pass_symbols,
+  input  logic [7:0]       prior_latency_max,
+  input  logic [3:0][2:0]  chan_state,
+  input  logic [3:0][7:0]  chan_cfo,
+  // channel configuration
+  output logic [3:0]       cfg_enable,
+  output logic [3:0][1:0]  cfg_sf,
+  output logic [3:0][1:0]  cfg_cr,
+  output logic [3:0][7:0]  cfg_length,
+  output logic [3:0][3:0]  cfg_preamble,
+  output logic [3:0][7:0]  cfg_sync,
+  output logic [3:0][7:0]  cfg_threshold,
+  output logic [3:0][15:0] cfg_timeout,
+  output logic [3:0]       cfg_write          // pulse
+);
+
+  localparam logic [15:0] CHIP_ID = 16'hC5D1;
+
+  localparam logic [6:0] ADDR_ID             = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL        = 7'h01;
+  localparam logic [6:0] ADDR_STATUS         = 7'h02;
+  localparam logic [6:0] ADDR_IRQ_STATUS     = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_ENABLE     = 7'h04;
+  localparam logic [6:0] ADDR_BIST_MAP       = 7'h05;
+  localparam logic [6:0] ADDR_SMP_DROPS      = 7'h06;
+  localparam logic [6:0] ADDR_CAPABILITY     = 7'h07;
+  localparam logic [6:0] ADDR_RESULT_LEVEL   = 7'h08;
+  localparam logic [6:0] ADDR_RESULT_DATA    = 7'h09;
+  localparam logic [6:0] ADDR_PACKETS        = 7'h0A;
+  localparam logic [6:0] ADDR_RECORD_DROPS   = 7'h0B;
+  localparam logic [6:0] ADDR_PACKET_LOSSES  = 7'h0C;
+  localparam logic [6:0] ADDR_ABORTS         = 7'h0D;
+  localparam logic [6:0] ADDR_CRC_FAILS      = 7'h0E;
+  localparam logic [6:0] ADDR_OVERRUNS       = 7'h0F;
+  localparam logic [6:0] ADDR_PASS_CYCLES_LO = 7'h10;
+  localparam logic [6:0] ADDR_PASS_CYCLES_HI = 7'h11;
+  localparam logic [6:0] ADDR_PASS_SYMBOLS   = 7'h12;
+  localparam logic [6:0] ADDR_PRIOR_LATENCY  = 7'h13;
+  localparam logic [6:0] ADDR_PASS_COUNT     = 7'h14;
+
+  localparam logic [2:0] CH_CONFIG    = 3'd0;
+  localparam logic [2:0] CH_LENGTH    = 3'd1;
+  localparam logic [2:0] CH_SYNC      = 3'd2;
+  localparam logic [2:0] CH_THRESHOLD = 3'd3;
+  localparam logic [2:0] CH_TIMEOUT   = 3'd4;
+  localparam logic [2:0] CH_STATE     = 3'd5;
+
+  // REQUEST SYNCHRONIZER
+  logic request_sync;
+  logic request_seen;
+  logic request_new;
+
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req_toggle),
+    .q     (request_sync)
+  );
+
+  assign request_new = (request_sync != request_seen);
+
+  // REQUEST CAPTURE
+  // The request fields have been stable since the toggle was launched, so they are taken
+  // once the synchronized toggle has moved.
+  logic        executing;
+  logic        waiting;
+  logic        cur_read;
+  logic [6:0]  cur_addr;
+  logic [15:0] cur_wdata;
+  logic        cur_ready;
+  logic        cur_refused;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      cur_read     <= 1'b0;
+      cur_addr     <= '0;
+      cur_wdata    <= '0;
+      cur_ready    <= 1'b0;
+      cur_refused  <= 1'b0;
+    end else if (request_new && !executing && !waiting) begin
+      request_seen <= request_sync;
+      cur_read     <= req_read;
+      cur_addr     <= req_addr;
+      cur_wdata    <= req_wdata;
+      cur_ready    <= req_ready;
+      cur_refused  <= req_refused;
+    end
+  end
+
+  // DATAPATH READINESS
+  logic dp_live;
+  logic ready;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      dp_live <= 1'b0;
+    end else begin
+      dp_live <= 1'b1;
+    end
+  end
+
+  assign ready = dp_live & ~bist_busy;
+
+  // ACCESS DECISION
+  logic       channel_space;
+  logic [1:0] channel;
+  logic [2:0] channel_reg;
+  logic       datapath_reg;
+  logic       refuse;
+  logic       take;
+  logic       do_write;
+  logic       do_pop;
+
+  assign channel_space = (cur_addr[6:5] == 2'b01);
+  assign channel       = cur_addr[4:3];
+  assign channel_reg   = cur_addr[2:0];
+  assign datapath_reg  = (cur_addr >= ADDR_RESULT_LEVEL && cur_addr <= ADDR_PASS_COUNT)
+                       | (channel_space && channel_reg == CH_STATE);
+  assign refuse        = datapath_reg & cur_ready & ~ready;
+  assign take          = ~datapath_reg | (cur_ready & ready);
+  assign do_write      = executing & ~cur_read & take;
+  assign do_pop        = executing & cur_read & take & (cur_addr == ADDR_RESULT_DATA);
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      executing  <= 1'b0;
+      waiting    <= 1'b0;
+      ack_toggle <= 1'b0;
+      res_pop    <= 1'b0;
+    end else begin
+      executing <= request_new & ~executing & ~waiting;
+      res_pop   <= do_pop;
+      if (do_pop) begin
+        waiting <= 1'b1;
+      end else if (waiting && (res_pop_valid || !dp_live)) begin
+        waiting    <= 1'b0;
+        ack_toggle <= request_seen;
+      end
+      if (executing && !do_pop) begin
+        ack_toggle <= request_seen;
+      end
+    end
+  end
+
+  // REFUSED FLAG
+  // A pop cut off by a datapath reset counts as refused, because the frame was shown
+  // READY and its word is lost.
+  logic refused;
+  logic pop_cut;
+
+  assign pop_cut = waiting & ~res_pop_valid & ~dp_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else if ((executing && refuse) || pop_cut) begin
+      refused <= 1'b1;
+    end else if (executing && cur_refused) begin
+      refused <= 1'b0;
+    end
+  end
+
+  // CONTROL AND CHANNEL CONFIGURATION
+  logic [3:0][3:0] ch_preamble;      // as written
+  logic [4:0]      irq_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset    <= 1'b0;
+      smp_reset     <= 1'b0;
+      bist_run      <= 1'b0;
+      irq_enable    <= '0;
+      cfg_enable    <= '0;
+      cfg_sf        <= {4{2'd1}};
+      cfg_cr        <= '0;
+      ch_preamble   <= {4{4'd4}};
+      cfg_length    <= {4{8'h10}};
+      cfg_sync      <= {4{8'h34}};
+      cfg_threshold <= {4{8'h10}};
+      cfg_timeout   <= {4{16'h1000}};
+      cfg_write     <= '0;
+    end else begin
+      bist_run  <= 1'b0;
+      cfg_write <= '0;
+      if (do_write) begin
+        if (cur_addr == ADDR_CONTROL) begin
+          core_reset <= cur_wdata[0];
+          smp_reset  <= cur_wdata[1];
+          bist_run   <= cur_wdata[2];
+        end
+        if (cur_addr == ADDR_IRQ_ENABLE) begin
+          irq_enable <= cur_wdata[4:0];
+        end
+        if (channel_space && channel_reg == CH_CONFIG) begin
+          cfg_enable[channel]  <= cur_wdata[0];
+          // SF code 3 is not defined and is taken as SF9, so the readback shows the rate in use.
+          cfg_sf[channel]      <= (cur_wdata[2:1] == 2'd3) ? 2'd2 : cur_wdata[2:1];
+          cfg_cr[channel]      <= cur_wdata[5:4];
+          ch_preamble[channel] <= cur_wdata[11:8];
+          cfg_write[channel]   <= 1'b1;
+        end
+        if (channel_space && channel_reg == CH_LENGTH) begin
+          cfg_length[channel] <= cur_wdata[7:0];
+          cfg_write[channel]  <= 1'b1;
+        end
+        if (channel_space && channel_reg == CH_SYNC) begin
+          cfg_sync[channel]  <= cur_wdata[7:0];
+          cfg_write[channel] <= 1'b1;
+        end
+        if (channel_space && channel_reg == CH_THRESHOLD) begin
+          cfg_threshold[channel] <= cur_wdata[7:0];
+        end
+        if (channel_space && channel_reg == CH_TIMEOUT) begin
+          cfg_timeout[channel] <= cur_wdata;
+        end
+      end
+    end
+  end
+
+  // Preamble counts of 0 and 1 act as 2.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      cfg_preamble[c] = (ch_preamble[c] < 4'd2) ? 4'd2 : ch_preamble[c];
+    end
+  end
+
+  // SAMPLE DROP COUNT
+  // Every increment flips one bit of the Gray count, so its parity toggles once per drop.
+  logic [15:0] drop_sync;
+  logic [15:0] smp_drops;
+  logic        drop_parity;
+  logic        drop_event;
+
+  sync_2ff #(.WIDTH(16)) u_drop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (drop_gray),
+    .q     (drop_sync)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      smp_drops[i] = ^(drop_sync & (16'hFFFF << i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_parity <= 1'b0;
+    end else begin
+      drop_parity <= ^drop_sync;
+    end
+  end
+
+  assign drop_event = drop_parity ^ (^drop_sync);
+
+  // INTERRUPT
+  logic [4:0] irq_status;
+  logic [4:0] irq_events;
+  logic [4:0] irq_clear;
+
+  assign irq_events = {ev_packet_lost | ev_abort, drop_event, ev_bist_end, ev_record_drop, ev_record};
+  assign irq_clear  = (do_write && cur_addr == ADDR_IRQ_STATUS) ? cur_wdata[4:0] : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq        <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_events;
+      irq        <= |(irq_status & irq_enable);
+    end
+  end
+
+  // DATAPATH COUNTERS
+  logic [15:0] packets;
+  logic [15:0] record_drops;
+  logic [15:0] packet_losses;
+  logic [15:0] aborts;
+  logic [15:0] crc_fails;
+  logic [15:0] overruns;
+  logic [15:0] pass_count;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      packets       <= '0;
+      record_drops  <= '0;
+      packet_losses <= '0;
+      aborts        <= '0;
+      crc_fails     <= '0;
+      overruns      <= '0;
+      pass_count    <= '0;
+    end else begin
+      if (ev_record && packets != 16'hFFFF) begin
+        packets <= packets + 16'd1;
+      end
+      if (ev_record_drop && record_drops != 16'hFFFF) begin
+        record_drops <= record_drops + 16'd1;
+      end
+      if (ev_packet_lost && packet_losses != 16'hFFFF) begin
+        packet_losses <= packet_losses + 16'd1;
+      end
+      if (ev_abort && aborts != 16'hFFFF) begin
+        aborts <= aborts + 16'd1;
+      end
+      if (ev_crc_fail && crc_fails != 16'hFFFF) begin
+        crc_fails <= crc_fails + 16'd1;
+      end
+      if (ev_overrun && overruns != 16'hFFFF) begin
+        overruns <= overruns + 16'd1;
+      end
+      if (ev_pass && pass_count != 16'hFFFF) begin
+        pass_count <= pass_count + 16'd1;
+      end
+    end
+  end
+
+  // STATUS
+  logic [5:0] status_word;
+
+  assign status_word = {refused, res_level != 9'd0, bist_fail, bist_done, bist_busy, ready};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_status <= '0;
+    end else begin
+      spi_status <= {ready, refused, irq, res_level != 9'd0, bist_busy, bist_done, bist_fail};
+    end
+  end
+
+  // READ MULTIPLEXER
+  logic [15:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (channel_space) begin
+      case (channel_reg)
+        CH_CONFIG:    read_value = {4'd0, ch_preamble[channel], 2'd0, cfg_cr[channel], 1'b0,
+                                    cfg_sf[channel], cfg_enable[channel]};
+        CH_LENGTH:    read_value = {8'd0, cfg_length[channel]};
+        CH_SYNC:      read_value = {8'd0, cfg_sync[channel]};
+        CH_THRESHOLD: read_value = {8'd0, cfg_threshold[channel]};
+        CH_TIMEOUT:   read_value = cfg_timeout[channel];
+        CH_STATE:     read_value = {chan_cfo[channel], 5'd0, chan_state[channel]};
+        default:      read_value = '0;
+      endcase
+    end else begin
+      case (cur_addr)
+        ADDR_ID:             read_value = CHIP_ID;
+        ADDR_CONTROL:        read_value = {14'd0, smp_reset, core_reset};
+        ADDR_STATUS:         read_value = {10'd0, status_word};
+        ADDR_IRQ_STATUS:     read_value = {11'd0, irq_status};
+        ADDR_IRQ_ENABLE:     read_value = {11'd0, irq_enable};
+        ADDR_BIST_MAP:       read_value = {4'd0, bist_map};
+        ADDR_SMP_DROPS:      read_value = smp_drops;
+        ADDR_CAPABILITY:     read_value = 16'(LANES & 8'hFF);
+        ADDR_RESULT_LEVEL:   read_value = {7'd0, res_level};
+        ADDR_PACKETS:        read_value = packets;
+        ADDR_RECORD_DROPS:   read_value = record_drops;
+        ADDR_PACKET_LOSSES:  read_value = packet_losses;
+        ADDR_ABORTS:         read_value = aborts;
+        ADDR_CRC_FAILS:      read_value = crc_fails;
+        ADDR_OVERRUNS:       read_value = overruns;
+        ADDR_PASS_CYCLES_LO: read_value = pass_cycles[15:0];
+        ADDR_PASS_CYCLES_HI: read_value = pass_cycles[31:16];
+        ADDR_PASS_SYMBOLS:   read_value = pass_symbols;
+        ADDR_PRIOR_LATENCY:  read_value = {8'd0, prior_latency_max};
+        ADDR_PASS_COUNT:     read_value = pass_count;
+        default:             read_value = '0;
+      endcase
+    end
+  end
+
+  // READ DATA
+  // Held from the acknowledge until the next request, as the SPI side reads it directly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else if (executing && cur_read && !do_pop) begin
+      rd_data <= take ? read_value : 16'd0;
+    end else if (waiting && res_pop_valid) begin
+      rd_data <= res_pop_data;
+    end else if (pop_cut) begin
+      rd_data <= '0;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !(executing && waiting));
+  assert property (@(posedge clk) disable iff (!rst_n) !res_pop || waiting);
+
+endmodule
