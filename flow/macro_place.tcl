@@ -1,0 +1,83 @@
+# MACRO ROWS
+# Six rows of SRAMs, south to north, with a logic band above R1, R3 and R5. Every macro keeps its
+# pins on one long edge, facing its band: MX turns them up, R0 leaves them down. Macros are never
+# rotated, since their supply pins run upright on Metal4 under horizontal Metal5 straps. West
+# macros sit on the core's west edge and east ones on its east edge; the spine lies between.
+set macro_rows {
+  R1 MX {u_sample_bank0 u_sample_bank1}
+  R2 R0 {u_sample_bank2 u_sample_bank3}
+  R3 MX {u_bin_bank0 u_bin_bank1}
+  R4 R0 {u_bin_bank2 u_bin_bank3}
+  R5 MX {u_bin_bank4 u_bin_bank5}
+  R6 R0 {u_prior_mem u_result_mem}
+}
+set halo 10.0
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $micron}]
+set core_y0 [expr {double([$core yMin]) / $micron}]
+set core_x1 [expr {double([$core xMax]) / $micron}]
+set core_y1 [expr {double([$core yMax]) / $micron}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# ROW HEIGHTS
+# The three bands share what the six rows leave of the core's height.
+set row_height 191.34
+set band [expr {($core_y1 - $core_y0 - 6 * $row_height) / 3.0}]
+set row_y [dict create \
+  R1 $core_y0 \
+  R2 [expr {$core_y0 + $row_height + $band}] \
+  R3 [expr {$core_y0 + 2 * $row_height + $band}] \
+  R4 [expr {$core_y0 + 3 * $row_height + 2 * $band}] \
+  R5 [expr {$core_y0 + 4 * $row_height + 2 * $band}] \
+  R6 [expr {$core_y1 - $row_height}]]
+utl::info FLW 920 [format "bands of %.1f um between the macro rows" $band]
+
+# PLACEMENT
+set placed {}
+foreach {row orient names} $macro_rows {
+  foreach name $names column {west east} {
+    set found {}
+    foreach inst $macros {
+      if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+      utl::error FLW 921 "[llength $found] macros match $name"
+    }
+    set inst [lindex $found 0]
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $micron}]
+    set height [expr {double([$master getHeight]) / $micron}]
+    set x [expr {$column eq "west" ? $core_x0 : $core_x1 - 784.48}]
+    set y [dict get $row_y $row]
+    # The result buffer is shorter than its row and sits on the north edge with its pins down.
+    if {$row eq "R6"} { set y [expr {$core_y1 - $height}] }
+    # Positions go on the 5 nm grid as they are, since snapping to tracks would push the east
+    # macros past the core edge and no track grid fits all their pins.
+    set x [expr {round($x * 200.0) / 200.0}]
+    set y [expr {round($y * 200.0) / 200.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+  }
+}
+if {[llength $placed] != [llength $macros]} {
+  utl::error FLW 922 "[llength $placed] macros placed of [llength $macros]"
+}
+
+# HALOS
+# A 10 um keep-out on every side leaves room for pin escape on the pin edge and for the spine's
+# channels at the macro ends. Read flops then sit right behind it.
+foreach inst $placed {
+  set box [$inst getBBox]
+  set grow [expr {round($halo * $micron)}]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
+    [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
+}

@@ -1,0 +1,5 @@
+run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overflow,drc,cell_area_um2,utilization_pct,result
+001,stand-in core (36895 cells),placement,-0.510,-7.078,-0.599,0.0988,,,494498,57.8,scripts brought up on a stand-in core; pads needed keeping and the grid needed its own pad straps
+002,RTL 32e14b5 (54104 cells),placement,-3.452,-9.263,-0.598,0.0989,,,1019014,57.6,func failed on the rst_n bound and on bond pad pins; func.sdc bounds rst_n and bist_start to clocks only
+003,RTL (52222 cells),placement,-0.795,-0.795,-0.612,0.0995,,,1021587,57.7,a lockup latch joined clk_smp to clk_spi; equivalence failed while the pads hid the scan_en constant
+004,RTL (52222 cells),placement,0.000,0.000,-0.605,0.0995,,,1021658,57.7,all modes meet setup (clk_core +0.72 ns); placed netlist equivalent to RTL; floorplan check passes
