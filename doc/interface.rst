@@ -132,7 +132,9 @@ never swaps I and Q. The channelizer must start each channel with an I word afte
 A complex sample is accepted when its Q word arrives and the sample front end is out of reset and
 its FIFO has room. Otherwise both words of the sample are dropped and counted in ``SMP_DROPS``.
 Accepted samples of a channel that is not enabled are discarded later, in the core, without being
-counted.
+counted. A sample that is not accepted counts as two words, charged when its Q word arrives. An I
+word whose Q word never comes is not counted. ``SMP_DROPS`` can lag the port by up to four
+``smp_clk`` cycles.
 
 SPI
 ---
@@ -212,6 +214,12 @@ take it:
   since is refused: it changes nothing, a read returns 0x0000, and ``REFUSED`` is set. The
   host learns of it from the status byte of its next frame.
 - ``REFUSED`` is cleared when the core takes a request whose frame showed ``REFUSED`` = 1.
+
+A read that the core has not answered by the 16th rising edge returns 0x0000, and so does a
+``RESULT_DATA`` read cut off by a datapath reset or self-test, which also sets ``REFUSED``. In a
+write frame ``spi_miso`` is 0 in bytes 2 and 3. Edges after the 32nd are ignored. If ``spi_cs_n``
+was already low two ``clk`` cycles before ``rst_n`` rose, the frame is ignored until ``spi_cs_n``
+rises, and ``spi_miso`` is not driven meanwhile.
 
 Register map
 ------------
@@ -401,6 +409,10 @@ cleared by the datapath reset unless the table says otherwise.
      - bits 2 to 0 tracker state (0 idle, 1 search, 2 preamble, 3 sync, 4 down, 5 align, 6 data);
        bits 15 to 8 frequency offset of the last lock in bins, two's complement, saturated
 
+A spreading-factor code of 3 acts as SF9, and a preamble count of 0 or 1 reads back as written
+and acts as 2. ``RESULT`` means that ``RESULT_LEVEL`` is not 0. ``PASS_CYCLES_LO`` and ``_HI`` are
+read live, so the host should read them while the decoder is idle.
+
 A write to a channel's ``CH_CONFIG``, ``CH_LENGTH`` or ``CH_SYNC`` aborts that channel's locked packet,
 if any, and counts it in ``ABORTS``. The host should configure a channel while it is disabled. A
 packet whose number of symbols (plan, packet format) exceeds 96 is never locked; the
@@ -464,7 +476,12 @@ and low for 40 ns) or by a write of 1 to ``CONTROL.BIST_RUN``. A start while a s
 ignored. From one idle cycle before the SRAMs' test ports are selected until one idle cycle after,
 the test holds the core datapath and the sample front end in reset, because March C- overwrites
 every word that the slot table, decode queue and result pointers refer to. ``bist_done`` falls
-when the test starts and rises when it ends, with ``bist_fail`` valid. After a test the result
+when the test starts and rises when it ends, with ``bist_fail`` valid. In cycle numbers from the
+start: the datapath is held in reset from cycle 0, the SRAMs' test ports are selected in cycles
+1 to 5,120, and the datapath is released at cycle 5,124. ``bist_fail`` and ``BIST_MAP`` clear when
+a test starts. A ``bist_start`` held high through ``rst_n`` starts nothing: a new rising edge is
+needed. The test writes solid all-0 and all-1 backgrounds, so coupling between neighbouring bits
+is not targeted. After a test the result
 buffer is empty and every channel searches afresh. The configuration survives.
 
 Resets
@@ -504,6 +521,11 @@ The SPI frame logic is reset asynchronously by ``rst_n`` low or ``spi_cs_n`` hig
 in reset until ``spi_cs_n`` has been high, so a frame that began during the chip reset is ignored up
 to its end. In test mode the soft resets and the self-test hold are blocked, and the reset
 synchronizers pass ``rst_n`` straight through, so that only ``rst_n`` resets during scan.
+
+A sample reset alone leaves the core datapath running. Each channel's window that was filling
+when it began is completed with the samples that follow it, so one window a channel may mix
+samples from before and after the reset, which the tracker sees as one bad window. Use the core
+reset to restart the window grid.
 
 The sample front end leaves reset after the core side of the FIFO, so that no sample written during
 a reset reaches a window after it. After any reset of the datapath every channel searches afresh

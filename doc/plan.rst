@@ -228,6 +228,35 @@ writer, which starts a new window exactly there and drops the partial window it 
 A window at a lag within about N/16 of N/2 holds two symbols in nearly equal parts, and the
 sync word may then be missed. The tests keep clear of that case.
 
+Further rules:
+
+- Only SEARCH reads the peak test. PREAMBLE, SYNC and DOWN use the peak bin whether or not the
+  window passed it. A window that sends PREAMBLE or SYNC back to SEARCH is counted by SEARCH in
+  the same step.
+- A window transformed in down mode never counts as an upchirp, and DOWN takes only such a
+  window.
+- A channel's sample count starts at 0 with its first sample after a datapath reset and wraps at
+  16 bits. Windows start at 0, N, 2N and so on until a realign, and leaving DATA does not move
+  the grid.
+- The frequency offset applies from the first transform that starts after the lock. It is
+  cleared when DATA ends or the packet is lost or aborted.
+- The 2.25 downchirps are two whole downchirps and the first N/4 samples of a third. The data
+  start lies 0.75N to 1.75N samples after the end of the down window, so the realign must reach
+  the sample writer within 0.75N samples of that window's end. The transform's load keeps it
+  well inside that bound at every rate that the specification allows.
+- A lost packet (over 96 symbols, no slots or descriptor, realign missed) returns the channel to
+  SEARCH with its count at 0. A DATA window whose start is off the data grid is not stored.
+- A lost window (overrun) aborts a locked packet and counts in ``ABORTS``. From PREAMBLE, SYNC or
+  DOWN it returns the channel to SEARCH without a count. The same holds for the timeout, which
+  runs from the channel's last window while the channel is past SEARCH, and for a configuration
+  write.
+- The sync word's high nibble must not be 0, since sync symbol 0 would then look like the
+  preamble.
+- An all-zero window passes the peak test (both sides are 0), so a silent channel can leave
+  SEARCH. It returns there when real symbols arrive. Real channels carry noise, so this is
+  harmless, and the model does the same.
+- Packets are decoded in the order in which their last bin word is stored.
+
 Decoding
 --------
 
@@ -266,6 +295,16 @@ Packet checker
 Each pass rebuilds the L + 2 bytes from the hard decisions, dewhitens them and checks the CRC.
 The packet stops after a pass whose CRC matches, or after pass 4. Its record (doc/interface.rst)
 gives the passes run and the last pass's bytes.
+
+Further rules:
+
+- A pass starts once the previous pass's CRC is known. The cycles between passes count in no
+  pass. Priors are written in the final pass too.
+- Prior word bits above the last codeword bit are written as 0.
+- At 32 lanes a bin read returns words w (bits 63 to 0) and w + 1 (bits 127 to 64) of the slot,
+  with w even. At 8 lanes a word is read every second cycle, and the prior loop is timed from
+  the block's last read request.
+- ``PASS_CYCLES`` saturates and ``PASS_SYMBOLS`` wraps.
 
 Throughput
 ~~~~~~~~~~

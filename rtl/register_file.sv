@@ -240,7 +240,7 @@ module register_file #(
         if (channel_space && channel_reg == CH_CONFIG) begin
           cfg_enable[channel]  <= cur_wdata[0];
           // SF code 3 is not defined and is taken as SF9, so the readback shows the rate in use.
-          cfg_sf[channel]      <= (cur_wdata[2:1] == 2'd3) ? 2'd2 : cur_wdata[2:1];
+          cfg_sf[channel]      <= cur_wdata[2:1];
           cfg_cr[channel]      <= cur_wdata[5:4];
           ch_preamble[channel] <= cur_wdata[11:8];
           cfg_write[channel]   <= 1'b1;
@@ -271,10 +271,11 @@ module register_file #(
   end
 
   // SAMPLE DROP COUNT
-  // Every increment flips one bit of the Gray count, so its parity toggles once per drop.
+  // Any change of the synchronized count is a drop event. Several drops can land between two
+  // samples while clk is stopped, so a parity test would miss an even number of them.
   logic [15:0] drop_sync;
   logic [15:0] smp_drops;
-  logic        drop_parity;
+  logic [15:0] drop_seen;
   logic        drop_event;
 
   sync_2ff #(.WIDTH(16)) u_drop_sync (
@@ -292,13 +293,13 @@ module register_file #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_parity <= 1'b0;
+      drop_seen <= '0;
     end else begin
-      drop_parity <= ^drop_sync;
+      drop_seen <= drop_sync;
     end
   end
 
-  assign drop_event = drop_parity ^ (^drop_sync);
+  assign drop_event = (drop_seen != drop_sync);
 
   // INTERRUPT
   logic [4:0] irq_status;

@@ -179,7 +179,7 @@ module smp_writer (
             pending[sample_chan]       <= 1'b1;
             held[sample_chan]          <= 1'b1;
             pending_start[sample_chan] <= index - {7'd0, last_place};
-            pending_sf[sample_chan]    <= cfg_sf[sample_chan];
+            pending_sf[sample_chan]    <= (cfg_sf[sample_chan] == 2'd3) ? 2'd2 : cfg_sf[sample_chan];
             fill_half[sample_chan]     <= !fill_half[sample_chan];
           end
         end else begin
