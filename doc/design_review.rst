@@ -73,8 +73,8 @@ First review
        through them cleared thousands of chain bits.
      - medium
      - soft resets blocked in test mode; only ``rst_n`` resets during scan
-     - scan-shift simulation on the final netlist (not built yet: scan is stitched after the
-       first global placement)
+     - scan-shift simulation of all six chains on the placed netlist (``make scan-sim``), with
+       patterns that hold every soft-reset bit at 1
    * - 9
      - Band A's west column and spine held about 80% local density while its east column was
        empty.
