@@ -60,6 +60,9 @@
     "top": "lauderdale_tb",
     "files": [
       "tb/bench_pkg.sv",
+      "tb/bench_host_pkg.sv",
+      "tb/bench_runs_pkg.sv",
+      "tb/bench_if.sv",
       "tb/lauderdale_tb.sv"
     ],
     "inc": [],

@@ -225,12 +225,13 @@ def case_specs():
     for channel, (lag, cfo) in enumerate([(40, 7), (60, -12), (80, 20), (100, -3)]):
         workload_channels[channel] = ChannelSpec(
             ChannelConfig(sf=9, cr=4, length=11, preamble=4, sync_word=0x34, threshold=16),
-            [PacketSpec(lag=lag, cfo=cfo, corrupt_crc=True, gap_windows=2, phase=0.5 * channel),
-             PacketSpec(lag=30, cfo=-cfo, corrupt_crc=True, phase=1.5 + channel)],
+            [PacketSpec(lag=lag, cfo=cfo, corrupt_crc=True, gap_windows=2, phase=0.5 * channel)],
             preamble_length=6)
+    # The noise that follows the packets keeps the transform busy on all four channels while
+    # the demapper iterates on the full store, which takes well under one window.
     workload = CaseSpec(
-        "workload", "all channels at SF9 and 500 ksps, two packets each, every CRC wrong",
-        REAL_RATE_GAP, workload_channels, snr_db=10.0, seed=5, tail_windows=1,
+        "workload", "all channels at SF9 and 500 ksps, one packet each, every CRC wrong",
+        REAL_RATE_GAP, workload_channels, snr_db=10.0, seed=5, tail_windows=3,
         outcome=all_fail_four)
 
     single_block = CaseSpec(
@@ -383,8 +384,9 @@ uses is configured and enabled before the first word.
      - the expected ``PACKETS``, ``CRC_FAILS``, ``PASS_COUNT``, ``PASS_SYMBOLS``,
        ``RECORD_DROPS``, ``PACKET_LOSSES``, ``OVERRUNS`` and ``ABORTS``
    * - ``pass_words``
-     - bin words read by the demapper over all passes; ``PASS_CYCLES`` is
-       16 x pass_words / LANES when a pass has no bubble
+     - bin words read by the demapper over all passes. With no bubble, a pass of W words
+       counts 16 W / LANES cycles at 16 and 32 lanes, and 2 W - 1 at 8 lanes, where a word
+       is read every second cycle and the count ends at the last read
 
 Signal
 ------
