@@ -142,7 +142,8 @@ SPI
 The SPI port is a slave in mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising
 edge and ``spi_miso`` changes on the falling edge. Bytes are sent most significant bit first. The
 clock may run at up to 10 MHz, with ``spi_mosi`` and ``spi_cs_n`` valid 40 ns after the falling edge
-of ``spi_sclk`` at the latest, and ``spi_miso`` valid 35 ns after the falling edge. ``spi_miso`` is
+of ``spi_sclk`` at the latest. ``spi_miso`` changes on the falling edge and is valid 35 ns before the
+next rising edge, which at 10 MHz is 15 ns after the falling edge. ``spi_miso`` is
 driven only while ``spi_cs_n`` is low, since four chips share the host's bus.
 
 A frame is four bytes long.

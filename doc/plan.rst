@@ -444,3 +444,118 @@ switched to ``clk`` by clock muxes. Crossings:
      - asserted asynchronously, released through a two-flop synchronizer on clk_smp
 
 The chip is timed flat, so flat timing across a hierarchy does not arise.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Budget
+   * - ``smp_data``, ``smp_chan``, ``smp_valid``
+     - func, bist
+     - input delay 2 ns minimum, 14 ns maximum from the rising edge of ``smp_clk``
+   * - ``spi_mosi``, ``spi_cs_n``
+     - func, bist
+     - input delay 40 ns maximum from the falling edge of ``spi_sclk``
+   * - ``spi_miso``
+     - func, bist
+     - output delay 35 ns against the rising edge of ``spi_sclk``, launched on the falling edge,
+       which leaves the chip 15 ns from the falling edge
+   * - ``irq``, ``bist_done``, ``bist_fail``
+     - func, bist
+     - clock-to-out within 12 ns of ``clk`` at its pin, an output delay of 8.695 - 12 = -3.305 ns
+   * - all ports
+     - shift
+     - 10 ns in and out, a quarter of the 40 ns period
+
+Every output drives 10 pF. Setup uncertainty is 3% of each period (0.261, 0.938, 3.0 and 1.2 ns),
+hold uncertainty 50 ps. Timing is signed off at the slow corner (1.08 V, 125 C, maximum RC) and
+the fast corner (1.32 V, -40 C, minimum RC) with 5% OCV. The constraints bound every crossing
+between the asynchronous clocks by one core period (``set_max_delay -ignore_clock_latency`` with
+no hold check), and ``rst_n`` by two. The flow's own constraints leave ``test_mode`` and ``scan_en``
+free, so capture paths between the domains are timed on the scan clock too.
+
+Floorplan
+---------
+
+The die and core are square and the outline follows the synthesized area. With flops counted at
+the size of their scan twins, the cells take 0.96 mm2 and the twelve macros 1.68 mm2, so 56%
+utilization gives a core of 2,172 um a side. The pad ring takes 140 um of seal ring and bond pad,
+180 um of pad and about 40 um for the core ring on each side. The margins of 359.52 um across and
+362.88 um upward put the core corner on the 0.48 um site grid and the 3.78 um row grid, which gives
+a 2,898 um die and a core of 2,178.7 by 2,169.7 um (run 004). The outline is frozen at RTL freeze.
+
+Six macro rows of 191.34 um stand south to north, each with one macro flush with the west core
+edge and one flush with the east edge. The central spine between them is 610 um wide. The three
+logic bands share what the rows leave of the height, 340.6 um each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West
+     - East
+     - Pins
+   * - R1 (south edge)
+     - sample bank 0
+     - sample bank 1
+     - up, into band A
+   * - R2
+     - sample bank 2
+     - sample bank 3
+     - down, into band A
+   * - R3
+     - bin bank 0
+     - bin bank 1
+     - up, into band B
+   * - R4
+     - bin bank 2
+     - bin bank 3
+     - down, into band B
+   * - R5
+     - bin bank 4
+     - bin bank 5
+     - up, into band C
+   * - R6 (north edge)
+     - prior memory
+     - result buffer, at the spine end
+     - down, into band C
+
+Macros are never rotated, because their supply pins run upright on Metal4 under horizontal Metal5
+straps. Each has a 10 um halo. Signals cross a macro row only through the spine. The sample front
+end sits at the west end of band A beside its pads, and the SPI logic at the east end of band C.
+
+The pads follow the architecture's pinout. The core supply pads of the north and south sides sit
+in the west half of their sides, since the west side has no core supply:
+
+- south, west to east: ``scan_in[0]``, VDD, VSS, ``scan_in[1]``, VDD, VSS, ``rst_n``, ``clk`` (under
+  the spine), ``test_mode``, ``scan_en``, IOVSS, IOVDD, ``scan_in[2]`` to ``scan_in[5]``;
+- north, west to east: ``scan_out[0]``, VDD, VSS, ``scan_out[1]``, VDD, VSS, ``scan_out[2]``, then
+  IOVDD, IOVSS and ``scan_out[3]`` to ``scan_out[5]`` alternating;
+- east, south to north: IOVSS, IOVDD, ``bist_start``, ``bist_done``, VDD, VSS, ``bist_fail``,
+  ``irq``, IOVDD, IOVSS, VDD, VSS, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``;
+- west, south to north: ``smp_data[0]`` to ``[5]``, ``smp_chan[0]``, ``smp_clk``, ``smp_chan[1]``,
+  ``smp_valid``, ``smp_data[6]`` to ``[11]``.
+
+Signals route on Metal2 to Metal5. Scan flops replace every flop after the floorplan, and six chains
+of about 1,495 flops are stitched by location after global placement, with a lockup latch where a
+chain changes clock tree and no chain ending on a synchronizer's first stage.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 (10 um wide, 3 um apart, 5 um off the core) joins the six
+VDD and six VSS pads, each through a strap of its own up to 40 um wide, since the flow's pad
+connection reached only two of them. TopMetal1 straps run vertically (4 um at a 67.2 um pitch) and
+TopMetal2 straps horizontally (6 um at 67.2 um), Metal1 follows the cell rows, and each SRAM gets
+Metal5 straps (4 um at a 40 um pitch) over its Metal4 supply pins, tied up to TopMetal1.
+
+The first estimate of the drop, at 1.25 times a 50 mW peak (62.5 mA), is about 1 mV across the
+mesh, 0.2 mV in the pad straps and far less in the rails and vias, so the pads and ring dominate
+and the total should lie well under the 1.6% that sign-off must read at the workload's own power.
+That estimate rests on hand figures, not on sign-off's analysis, which has not run yet. The
+workload's power is taken over the window in which the demapper iterates on a full store while the
+transform serves all four channels, which the workload run marks.
