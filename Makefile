@@ -11,6 +11,7 @@ all: place
 
 include tools/flow.mk
 -include tools/sim.mk
+include tools/netsim.mk
 
 # MODEL AND CASES
 model-test:
@@ -36,7 +37,7 @@ signoff:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/lauderdale
 
 # CONTINUOUS INTEGRATION
-test ci: model-test cases-check signoff-ci place equivalence early check-floorplan
+test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan scan-sim bist-sim
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases

@@ -496,12 +496,13 @@ module fft_engine (
           group     <= '0;
           bins_done <= 1'b0;
         end
+        // Metrics shift in from the top, so bin 0 of the group ends in bits 3 to 0.
         if (merge_first) begin
-          bins_first[{nibble, 2'b00} +: 4] <= mag_metric_value;
+          bins_first <= {mag_metric_value, bins_first[63:4]};
         end
         if (merge_second) begin
-          bins_second[{nibble, 2'b00} +: 4] <= mag_metric_value;
-          nibble                            <= nibble + 4'd1;
+          bins_second <= {mag_metric_value, bins_second[63:4]};
+          nibble      <= nibble + 4'd1;
           if (nibble == 4'd15) begin
             group_full <= 1'b1;
           end
