@@ -80,7 +80,8 @@ First review
        empty.
      - medium
      - log magnitude and sync tracker moved to band A's east column
-     - placement density map in runs/; floorplan check in CI
+     - the floorplan check in CI reports each band column's cell density and fails above 75%;
+       the trial netlist peaks at 48% in the spine of bands A and B
    * - 10
      - The multiplier and decoder estimates were low.
      - medium

@@ -9,6 +9,7 @@ from pathlib import Path
 
 UTILIZATION_TOLERANCE = 5.0  # percentage points around the target, for repair buffers and ties
 HALO_UM = 10.0
+BAND_DENSITY_LIMIT = 75.0  # percent of a band's column; the review's failing case was 80
 CHAIN_COUNT = 6
 CHAIN_SPREAD = 1.05  # longest chain over shortest
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -185,6 +186,28 @@ def main():
         intruders = [cell for cell, cell_box in cells if overlaps(keepout, cell_box)]
         if intruders:
             faults.append(f"{len(intruders)} cells inside the halo of {name}, such as {intruders[0]}")
+
+    # BAND DENSITY
+    # Bands are the gaps of over 100 um between macro rows; columns are split at the macros'
+    # inner edges, so the spine is the strip between the west and east macros.
+    edges = sorted({(box[1], box[3]) for box in macro_boxes.values()})
+    bands = [(low[1], high[0]) for low, high in zip(edges, edges[1:]) if high[0] - low[1] > 100 * units]
+    west_edge = max((box[2] for box in macro_boxes.values() if box[0] - core[0] < core[2] - box[2]), default=core[0])
+    east_edge = min((box[0] for box in macro_boxes.values() if box[0] - core[0] >= core[2] - box[2]), default=core[2])
+    columns = {"west": (core[0], west_edge), "spine": (west_edge, east_edge), "east": (east_edge, core[2])}
+    densities = []
+    for number, (low, high) in enumerate(bands):
+        for column, (left, right) in columns.items():
+            region = (left, low, right, high)
+            filled = sum(max(0, min(box[2], region[2]) - max(box[0], region[0]))
+                         * max(0, min(box[3], region[3]) - max(box[1], region[1])) for cell, box in cells)
+            density = 100.0 * filled / ((right - left) * (high - low))
+            densities.append(f"{'ABC'[number] if number < 3 else number} {column} {density:.0f}%")
+            if density > BAND_DENSITY_LIMIT:
+                faults.append(f"band {'ABC'[number] if number < 3 else number} {column} is {density:.0f}% full")
+    if len(bands) != 3:
+        faults.append(f"{len(bands)} logic bands between the macro rows, not 3")
+    print("band density: " + ", ".join(densities))
 
     # PADS ON THEIR SIDES
     def side_of(box):
