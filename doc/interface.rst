@@ -127,7 +127,8 @@ budgets of 14 ns maximum and 2 ns minimum input delay from the rising edge of ``
 The chip keeps one I/Q phase bit for each channel. It tells whether the next word of that channel
 is an I word, and only ``rst_n`` clears it. Every word with a valid tag toggles the phase bit of its
 channel, also while the word is dropped, so that a word dropped during a soft reset or a self-test
-never swaps I and Q. The channelizer must start each channel with an I word after ``rst_n`` ends.
+never swaps I and Q. The chip ignores words on the first two rising edges of ``smp_clk`` after ``rst_n`` rises, phase
+bits included, and the channelizer must start each channel with an I word from the third edge on.
 
 A complex sample is accepted when its Q word arrives and the sample front end is out of reset and
 its FIFO has room. Otherwise both words of the sample are dropped and counted in ``SMP_DROPS``.

@@ -26,13 +26,16 @@ def downchirp(sf):
     return np.conj(upchirp(sf))
 
 
-def packet_waveform(symbols, sf, preamble_length, sync_word):
-    """Unit-amplitude baseband of one packet: preamble, sync, 2.25 downchirps, data."""
+def packet_waveform(symbols, sf, preamble_length, sync_word, data_gain=1.0):
+    """Baseband of one packet: preamble, sync, 2.25 downchirps, data.
+
+    The header symbols have unit amplitude and the data symbols data_gain.
+    """
     size = 1 << sf
     parts = [symbol_chirp(sf, 0)] * preamble_length
     parts += [symbol_chirp(sf, 8 * (sync_word >> 4)), symbol_chirp(sf, 8 * (sync_word & 0xF))]
     parts += [downchirp(sf), downchirp(sf), downchirp(sf)[:size // 4]]
-    parts += [symbol_chirp(sf, s) for s in symbols]
+    parts += [data_gain * symbol_chirp(sf, s) for s in symbols]
     return np.concatenate(parts)
 
 
@@ -52,6 +55,7 @@ class Transmission:
     phase: float = 0.0        # carrier phase at sample 0, radians
     corrupt_crc: bool = False
     preamble_length: int = 8
+    data_gain: float = 1.0    # amplitude of the data symbols against the header
 
 
 def channel_samples(total, transmissions, sf, cr, sync_word, snr_db=None, seed=0):
@@ -73,7 +77,7 @@ def channel_samples(total, transmissions, sf, cr, sync_word, snr_db=None, seed=0
     signal = np.zeros(total, dtype=np.complex128)
     for packet in transmissions:
         symbols = decoder.encode(packet.payload, sf, cr, packet.corrupt_crc)
-        wave = packet_waveform(symbols, sf, packet.preamble_length, sync_word)
+        wave = packet_waveform(symbols, sf, packet.preamble_length, sync_word, packet.data_gain)
         end = packet.start + len(wave)
         if packet.start < 0 or end > total:
             raise ValueError("packet does not fit in the channel's samples")

@@ -27,6 +27,7 @@ class PacketSpec:
     corrupt_crc: bool = False
     gap_windows: int = 0      # whole windows of padding before the packet
     phase: float = 0.0
+    data_db: float = 0.0      # level of the data symbols against the header
 
 
 @dataclass
@@ -83,7 +84,8 @@ def place(spec, seed):
             payload = [int(x) for x in rng.integers(0, 256, config.length)]
             transmissions.append(chirp.Transmission(start, payload, packet.cfo, packet.phase,
                                                     packet.corrupt_crc,
-                                                    channel_spec.preamble_length))
+                                                    channel_spec.preamble_length,
+                                                    10.0 ** (packet.data_db / 20.0)))
             data_origin = start + (channel_spec.preamble_length + 4) * size + size // 4
             locks.append((packet.cfo, data_origin & 0xFFFF))
             grid_end = data_origin + symbols * size
@@ -206,19 +208,22 @@ def case_specs():
         multi_channels[channel] = ChannelSpec(
             ChannelConfig(sf=9, cr=2, length=length, preamble=preamble, sync_word=sync_word,
                           threshold=threshold),
-            [PacketSpec(lag=lag, cfo=cfo, gap_windows=2 + channel % 2, phase=0.7 * channel)])
+            [PacketSpec(lag=lag, cfo=cfo, gap_windows=channel % 2, phase=0.7 * channel)])
     sf9_multi = CaseSpec(
         "sf9_multi", "four clean packets of different lengths on all channels",
-        SINGLE_CHANNEL_GAP, multi_channels, seed=3, outcome=all_pass_first)
+        SINGLE_CHANNEL_GAP, multi_channels, seed=3, tail_windows=1, outcome=all_pass_first)
 
+    # The data lie 1 and 6 dB below the headers, the second packet's well under the decoding
+    # threshold, so that its record depends on every soft value of the transform and decoder.
     iterate = CaseSpec(
-        "iterate", "channel 2 near the decoding threshold, then a packet with a wrong CRC",
+        "iterate", "channel 2 near the decoding threshold with data 1 dB below the header, "
+        "then a packet with a wrong CRC and data 6 dB below",
         SINGLE_CHANNEL_GAP,
         {2: ChannelSpec(ChannelConfig(sf=7, cr=4, length=20, preamble=3, sync_word=0x34,
                                       threshold=10),
-                        [PacketSpec(lag=21, cfo=6, gap_windows=3, phase=0.2),
+                        [PacketSpec(lag=21, cfo=6, gap_windows=3, phase=0.2, data_db=-1.0),
                          PacketSpec(lag=100, cfo=-9, corrupt_crc=True, gap_windows=2,
-                                    phase=1.3)])},
+                                    phase=1.3, data_db=-6.0)])},
         snr_db=-10.0, seed=100, outcome=iterate_outcome, seed_search=400)
 
     workload_channels = {}
@@ -393,7 +398,8 @@ Signal
 
 Packets are sent as the design plan gives them (section Packet format), at a timing lag of a
 whole number of samples from the channel's window grid and a frequency offset of a whole number
-of bins, with a random carrier phase. The window grid of a channel starts at its first sample
+of bins, with a random carrier phase. Data symbols have the header's amplitude unless the case
+list says otherwise. The window grid of a channel starts at its first sample
 and moves with every lock, so the lag of a later packet is counted from the data grid of the
 packet before it. Lags are kept more than N/16 away from N/2.
 
