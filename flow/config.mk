@@ -43,9 +43,25 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 
+# CLOCK TREE
+# Timing is repaired in the clock tree hook, after the constraints are read again against the tree.
+# The SRAM lead is the latency, in ns at the slow corner, by which every SRAM clock pin is built
+# ahead of the registers.
+export CTS_CLUSTER_SIZE = 8
+export SRAM_CLOCK_LEAD = 0.8
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+# Decap cells are left out of the fill, since they break the Metal1 rules of the kit.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPORTS
 # test_mode selects clocks ahead of the reference pins, where the stage reports would not end.

@@ -3,3 +3,6 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 002,RTL 32e14b5 (54104 cells),placement,-3.452,-9.263,-0.598,0.0989,,,1019014,57.6,func failed on the rst_n bound and on bond pad pins; func.sdc bounds rst_n and bist_start to clocks only
 003,RTL (52222 cells),placement,-0.795,-0.795,-0.612,0.0995,,,1021587,57.7,a lockup latch joined clk_smp to clk_spi; equivalence failed while the pads hid the scan_en constant
 004,RTL (52222 cells),placement,0.000,0.000,-0.605,0.0995,,,1021658,57.7,all modes meet setup (clk_core +0.72 ns); placed netlist equivalent to RTL; floorplan check passes
+005,RTL a7c13ab,global route,0.000,0.000,0.100,0.0988,32,,,,trees from the clk pad and both test clock muxes; SRAMs built 0.8 ns early; 32 tracks over the adjusted capacity at the spine corners
+006,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,-0.029,0.0991,2,205,1024744,57.7,signal nets route clean; all 205 markers on grid vias; shift hold -0.029 ns at a sample port; router extraction loads port nets with 1.62 pF
+007,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,0.026,0.0991,3,205,1024397,57.7,test clock mux inputs moved up the core tree; every mode meets setup and hold; clk_core skew 0.305 ns slow from the mux wires; all 205 markers on grid vias

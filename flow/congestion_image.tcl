@@ -1,0 +1,31 @@
+# A picture of the global routing congestion of a stage's DEF. OpenROAD cannot read the router's
+# own routes back (GRT-0263 on pins that they leave uncovered), so the picture routes the DEF again
+# with the same tracks, layers and adjustments. Any error ends the session, which the GUI would
+# otherwise keep open.
+if {[catch {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+  read_def $::env(DEF)
+  source flow/pre_global_route.tcl
+  set_thread_count 4
+  global_route -allow_congestion -congestion_report_file $::env(IMAGE).rpt
+
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  gui::dump_heatmap Routing $::env(IMAGE).csv
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+  save_image -area $area -width 1600 $::env(IMAGE)
+} message]} {
+  puts "congestion picture failed: $message"
+  exit 1
+}
+exit

@@ -1,0 +1,129 @@
+# CLOCK ARRIVALS
+# Insertion delay and skew of each functional clock at its registers and at the SRAM clock pins, at
+# the slow and fast corners, and each SRAM's clock against its read-data registers. A time is the
+# midpoint of early and late arrival, as the port budgets take it. The sign-off figures count
+# registers only, so the SRAM lines are the check that no macro is clocked after its read flops.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+define_corners slow fast
+foreach {corner stdcell io sram} {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
+  read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib
+}
+# The routed stages are read from DEF by OpenROAD, whose extraction, like the sign-off one, leaves
+# the pad pins' metal to their Liberty capacitance. The router's own extraction counts it again as
+# 1.6 pF of wire on every port net.
+if {[info exists ::env(STAGE_DEF)]} {
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+  read_def $::env(STAGE_DEF)
+} else {
+  read_db $::env(STAGE_DB)
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Routed wires are extracted, anything earlier is estimated from the placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  if {![info exists ::env(STAGE_DEF)]} {
+    utl::error FLW 992 "a routed stage is timed from its DEF"
+  }
+  set spef [file rootname $::env(STAGE_DEF)].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_DEF)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
+  set wires extracted
+} else {
+  estimate_parasitics -placement
+  set wires estimated
+}
+
+# Midpoint of the early and late arrival of a clock's rising edge at a pin, in ns.
+proc clock_arrival {pin clock corner} {
+  utl::redirectStringBegin
+  report_arrival -scene $corner -digits 5 $pin
+  set text [utl::redirectStringEnd]
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+set report [open $::env(REPORT) w]
+set stage [expr {[info exists ::env(STAGE_DEF)] ? $::env(STAGE_DEF) : $::env(STAGE_DB)}]
+puts $report "Clock arrivals on [file tail $stage], $wires wires, midpoint of early and late (ns)"
+puts $report ""
+
+# REGISTERS
+# Rising-edge flops only: macros and clock gates are left out, as the sign-off figures leave them.
+puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner flops min mean max skew]
+set register_pins {}
+foreach clock {clk_core clk_smp clk_spi} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} { continue }
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $out is_clock]} { set gate 1 }
+    }
+    if {!$gate} { lappend pins $pin }
+  }
+  dict set register_pins $clock $pins
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin $pins {
+      set time [clock_arrival $pin $clock $corner]
+      if {$time ne ""} { lappend times $time }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $times] \
+      $low [mean $times] $high [expr {$high - $low}]]
+  }
+}
+puts $report ""
+
+# SRAM CLOCKS
+# Each macro's A_CLK against the flops that capture its A_DOUT (the wrapper's rdata register). The
+# lead is the earliest read flop's arrival less the macro's, and must not be negative.
+puts $report [format "%-26s %-5s %8s %8s %8s %8s" sram corner macro "read min" "read max" lead]
+set least_lead ""
+foreach macro_pin [lsort [lmap pin [get_pins *.u_macro/A_CLK] { get_full_name $pin }]] {
+  set wrapper [string range $macro_pin 0 [expr {[string first .u_macro/ $macro_pin] - 1}]]
+  set read_pins {}
+  foreach pin [dict get $register_pins clk_core] {
+    if {[string first "$wrapper.rdata\[" [get_full_name [$pin instance]]] == 0} { lappend read_pins $pin }
+  }
+  foreach corner {slow fast} {
+    set macro_time [clock_arrival [get_pins $macro_pin] clk_core $corner]
+    set times [lmap pin $read_pins { clock_arrival $pin clk_core $corner }]
+    set low [tcl::mathfunc::min {*}$times]
+    set lead [expr {$low - $macro_time}]
+    if {$least_lead eq "" || $lead < $least_lead} { set least_lead $lead }
+    puts $report [format "%-26s %-5s %8.3f %8.3f %8.3f %8.3f" [string range $wrapper 7 end] $corner \
+      $macro_time $low [tcl::mathfunc::max {*}$times] $lead]
+  }
+}
+puts $report ""
+puts $report [format "least SRAM lead %.3f ns" $least_lead]
+close $report
