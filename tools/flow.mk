@@ -5,6 +5,9 @@ SYNTHESIS := gatesyn
 LAYOUT := $(shell command -v laypnr)
 EQUIVALENCE := eqcheck
 PICTURES := openroad
+# OpenROAD times the routed stages from DEF, since laypnr's extraction counts the pad pins' metal as
+# wire on every port net.
+ROUTED_TIMING := openroad
 FLOW_THREADS ?= 8
 
 # FOLDERS
@@ -14,6 +17,10 @@ RESULTS := $(FLOW_BUILD)/results
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RTL_FILES ?= $(sort $(wildcard $(LAUDERDALE_ROOT)/rtl/*.sv))
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# laypnr builds the latency set on a clock pin into its tree as skew only with this option of its
+# own, which the clock tree hook passes on. The SRAMs' lead rests on it.
+TREE_SKEW_ARGS := -latency_as_skew
 
 # laypnr warns with STA-3438 where an output's -min delay lies above its -max, as for irq, bist_done
 # and bist_fail: the host reads them asynchronously, so they have no hold requirement (-min 0) while
@@ -26,9 +33,10 @@ ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makef
   REPORTS_DIR=$(FLOW_BUILD)/reports OBJECTS_DIR=$(FLOW_BUILD)/objects \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v ALLOWED_WARNINGS="$(ALLOWED_WARNINGS)" \
+  TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place equivalence early check-floorplan layout-image
+.PHONY: synth floorplan place cts grt route equivalence early check-floorplan layout-image
 
 # SYNTHESIS
 # The netlist is flat, with each cell named after its unit; the reference and the stages serve the
@@ -72,6 +80,50 @@ $(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def
 	    $(LAYOUT) -exit flow/report_placed.tcl > $(FLOW_BUILD)/logs/3_report_$$mode.log 2>&1 || exit 1; \
 	done
 	cat $(FLOW_BUILD)/reports/3_place_timing.rpt
+
+# STAGE REPORTS
+# Timing in every mode against the tree, and the clock arrivals at registers and SRAMs. The second
+# argument names the stage's database or DEF, the third the tool that reads it.
+define stage_reports
+	rm -f $(FLOW_BUILD)/reports/$(1)_timing.rpt
+	for mode in flow func shift bist; do \
+	  cd $(LAUDERDALE_ROOT) && MODE=$$mode $(2) REPORT=$(FLOW_BUILD)/reports/$(1)_timing.rpt \
+	    $(3) -exit flow/report_stage.tcl > $(FLOW_BUILD)/logs/$(1)_report_$$mode.log 2>&1 || exit 1; \
+	done
+	cd $(LAUDERDALE_ROOT) && $(2) REPORT=$(FLOW_BUILD)/reports/$(1)_clocks.rpt \
+	  $(3) -exit flow/report_clocks.tcl > $(FLOW_BUILD)/logs/$(1)_report_clocks.log 2>&1
+	cat $(FLOW_BUILD)/reports/$(1)_timing.rpt $(FLOW_BUILD)/reports/$(1)_clocks.rpt
+endef
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.def
+
+$(RESULTS)/4_cts.def: $(RESULTS)/3_place.def
+	$(ORFS) cts
+	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/4_cts.odb STAGE_OUT=$(RESULTS)/4_cts \
+	  $(LAYOUT) -exit flow/export_stage.tcl > $(FLOW_BUILD)/logs/4_cts_export.log 2>&1
+	$(call stage_reports,4_cts,STAGE_DB=$(RESULTS)/4_cts.odb,$(LAYOUT))
+
+# ROUTING
+# Global routing is judged on its congestion report before the detailed route is started.
+grt: $(RESULTS)/5_1_grt.def
+
+$(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def
+	$(ORFS) grt
+	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/5_1_grt.odb STAGE_OUT=$(RESULTS)/5_1_grt \
+	  $(LAYOUT) -exit flow/export_stage.tcl > $(FLOW_BUILD)/logs/5_1_grt_export.log 2>&1
+	cd $(LAUDERDALE_ROOT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/5_1_grt.def IMAGE=$(FLOW_BUILD)/5_1_grt_congestion.png \
+	  $(PICTURES) -gui -no_splash flow/congestion_image.tcl > $(FLOW_BUILD)/logs/5_1_grt_congestion.log 2>&1
+	cat $(FLOW_BUILD)/reports/5_1_grt_summary.rpt
+
+route: $(RESULTS)/5_route.def
+
+$(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
+	$(ORFS) route
+	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/5_route.odb STAGE_OUT=$(RESULTS)/5_route \
+	  $(LAYOUT) -exit flow/export_stage.tcl > $(FLOW_BUILD)/logs/5_route_export.log 2>&1
+	$(call stage_reports,5_route,STAGE_DEF=$(RESULTS)/5_route.def,$(ROUTED_TIMING))
+	echo "router DRC markers: $$(grep -c 'violation type' $(FLOW_BUILD)/reports/5_route_drc.rpt)"
 
 # EQUIVALENCE
 # The placed netlist against the RTL. Scan shift is held off, and scan_out, which only the layout
@@ -121,6 +173,9 @@ check-floorplan: $(RESULTS)/3_place.def
 	  --config flow/config.mk
 
 # LAYOUT PICTURE
-layout-image: $(RESULTS)/3_place.def
-	cd $(LAUDERDALE_ROOT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def \
-	  IMAGE=$(FLOW_BUILD)/3_place.png $(PICTURES) -exit flow/layout_image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
+# IMAGE_STAGE names the stage to draw, the placement unless told otherwise.
+IMAGE_STAGE ?= 3_place
+
+layout-image: $(RESULTS)/$(IMAGE_STAGE).def
+	cd $(LAUDERDALE_ROOT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/$(IMAGE_STAGE).def \
+	  IMAGE=$(FLOW_BUILD)/$(IMAGE_STAGE).png $(PICTURES) -exit flow/layout_image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
