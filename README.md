@@ -7,33 +7,37 @@ them in up to four demapper and soft Hamming decoder passes on its 115 MHz core 
 payloads in a result buffer that the host reads over a 10 MHz SPI port. Twelve SRAM macros hold the
 sample windows, the bin metrics of whole packets, the decoder's priors and the results.
 
-![Placed chip](doc/images/placement.png)
+![Routed chip](doc/images/route.png)
 
-The picture is the placed chip of run 004 (pads, macro rows, core ring and straps).
+The picture is the routed trial of run 007: the pad ring, the six macro rows facing their logic
+bands, the central spine, and the TopMetal straps of the core grid.
 
 ## Status
 
-This is the trial netlist: the whole RTL at full size, its testbench, constraints by mode and the
-layout flow through placement. The design is **not signed off**: the clock tree, routing, GDS and a
-whole sign-off run have not been done yet. Figures below come from commit-level runs recorded in
-runs/ and from the bench in CI.
+This is the trial netlist: the whole RTL at full size, its testbench, constraints by mode, the
+layout flow through placement in CI, and a first trial of the clock tree and routing. The design
+is **not signed off**: there is no GDS yet and no whole sign-off run. Open items stand in
+signoff/pending. Figures come from the runs recorded in runs/ and from the bench and checks in CI
+at commit 7bbeb72 or later.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed setup slack 0 in every mode, clk_core +0.72 ns, estimated wires, no clock tree | run 004 |
-| Hold | no violation at slow and fast | -0.605 ns into SRAM inputs before the clock tree, not repaired yet | run 004 |
-| Cells | about 31,000 | 52,222 (8,951 registers) at 8 lanes: open, see below | run 004 |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup met in every mode: clk_core +0.72 ns placed, +1.27 ns routed (extracted by the router's flow, not by sign-off) | runs 004, 007 |
+| Hold | no violation at slow and fast | worst +0.026 ns routed (shift mode); -0.66 ns placed, before the tree | runs 007, CI |
+| Cells | about 31,000 | 52,291 (8,966 registers) at 8 lanes: open | CI synthesis, runs/004 |
 | Demapper lanes | 8, 16 or 32, nearest 31,000 cells | 8 | runs/004 |
-| Demapper pass | 512/LANES cycles per SF9 symbol (goal: cycles x lanes at most 512) | 63.96 cycles at 8 lanes, 511.7 | bench, test=workload |
+| Demapper pass | 512/LANES cycles per SF9 symbol (cycles x lanes at most 512) | 63.96 cycles at 8 lanes, 511.7 | bench, test=workload |
 | Prior loop | at most 30 cycles | 23 cycles (worst block); assertion on every block | bench, test=workload |
-| Utilization | 56% | 57.1% of the core (cells and macros) | run 004 |
-| Die | near-square | 2,898 um square, core 2,178.7 x 2,169.7 um | run 004 |
-| Scan | six chains | six chains of 1,491 to 1,495 flops, shift simulation passes | runs/scan_bist_sims.rst |
-| Memory BIST | all twelve SRAMs | passes on good SRAMs, names each corrupted SRAM, on the placed netlist | runs/scan_bist_sims.rst |
+| Utilization | 56% | 57.1% of the core (cells and macros) at placement | CI |
+| Die | near-square | 2,898 um square, core 2,178.7 x 2,169.7 um | CI |
+| Scan | six chains | six chains of 1,494 or 1,495 flops, shift simulation passes on the placed netlist | CI |
+| Memory BIST | all twelve SRAMs | passes on good SRAMs and names each corrupted SRAM, on the placed netlist | CI |
+| Bench | twelve runs | all pass; mutation check 26 of 30 and 14 of 20 caught (bars met) | CI |
 | Equivalence | placed netlist equal to the RTL | equivalent | CI |
+| Routing | Metal1 to Metal5, clean | routed on Metal2 to Metal5; 205 router markers, all on power-grid vias | run 007 |
 | IR drop | 2% at 1.25 x peak (1.6% at the workload) | not run | open |
 | Electromigration | under 70% of the DC limit | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| DRC, LVS | clean | not run (no GDS) | open |
 
 The cell count is 1.7 times the plan's estimate. Every unit came out larger than the architecture
 estimated, the demapper, block decoder and bin-store manager most (runs/004 has the count by unit).
@@ -52,7 +56,7 @@ area, so the plan's 56% utilization holds on a 2.9 mm die rather than the 2.77 m
 | flow/ | floorplan, pad ring, macro, power-grid, scan and report hooks, in OpenROAD Tcl |
 | scripts/ | the floorplan and scan target check, the scan chain tracer |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | the design plan, the interface specification, the design review |
+| doc/ | the design plan (doc/plan.rst), the interface specification (doc/interface.rst), the design review and the verification note |
 | runs/ | run table and records |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
 
@@ -71,6 +75,7 @@ It runs the model's self-tests, checks that the committed cases equal the genera
 runs `signoff run --only lock,design,bench,mutants`, synthesizes and places the chip, proves the
 placed netlist equal to the RTL, runs sign-off's early constraint checks on the placed DEF, holds
 the placement to the floorplan and scan targets, and simulates scan shift and the memory self-test
-on the placed netlist. Other targets: `make place`, `make bench`, `make xcheck`, `make signoff`.
+on the placed netlist. It takes about 13 minutes. Other targets: `make place`, `make cts`,
+`make grt`, `make route`, `make bench`, `make xcheck`, `make signoff`.
 
 Build results go to `build/`, which may be a link to a cache folder.
