@@ -12,8 +12,8 @@ set_timing_derate -late 1.05
 # MODE
 # Test mode hands every domain to clk through the test clock muxes and lets rst_n past the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift is on, so every scan flop captures its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that capture cycles are timed too: all three domains then run from clk,
+# and paths between them get their setup and hold checks on clk_scan.
 # The tester holds both port clocks low because the test clock muxes deselect them.
 set_case_analysis 0 [get_ports {smp_clk spi_sclk}]
 
@@ -22,7 +22,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # PORTS
-set tester_inputs [get_ports {rst_n bist_start scan_in[*] smp_valid smp_chan[*] smp_data[*] spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {rst_n bist_start scan_en scan_in[*] smp_valid smp_chan[*] smp_data[*] spi_cs_n spi_mosi}]
 set_input_delay {*}[at_mean_arrival clk_scan] -max 10.0 $tester_inputs
 set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $tester_inputs
 set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 [all_outputs]

@@ -134,9 +134,10 @@ Second review
      - Scan capture between clock domains was timed in no mode, since shift mode held
        ``scan_en`` at 1.
      - medium
-     - the flow's constraints leave ``scan_en`` free, so capture paths between domains are
-       timed on the scan clock, hold included
-     - shift-mode timing after the clock tree (open until the tree is built)
+     - the shift-mode and flow constraints leave ``scan_en`` free, so capture paths between
+       domains are timed on the scan clock, hold included, and the flow repairs their hold
+     - shift-mode timing: the trial route meets hold in shift mode (run 007); sign-off's own
+       shift-mode figures come with the first whole run
    * - 16
      - The status byte could disagree with what the core did with the same frame, because a
        write reaches the core 1.6 us after the status is sampled.
