@@ -13,28 +13,65 @@ set tm2 [$tech findLayer TopMetal2]
 set gap [expr {round(3.0 * $micron)}]
 set widest [expr {round(40.0 * $micron)}]
 
-# A TopVia2 array that fills a box, added to a special wire.
-proc add_via_array {block swire name x0 y0 x1 y1} {
+# TopVia2 arrays that fill a box, added to a special wire. The box is split around the vias that the
+# grid already has on TopVia2, with a cut spacing to spare, because a pad strap lies across the end
+# of a core strap on the same ring and two arrays on one spot overlap their cuts.
+proc add_via_array {block swire name x0 y0 x1 y1 vertical top_vias} {
   set tech [[ord::get_db] getTech]
   set cut 900
   set spacing 1060
   set enclosure 500
-  set columns [expr {max(1, ($x1 - $x0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
-  set rows [expr {max(1, ($y1 - $y0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
-  set params [odb::dbViaParams]
-  $params setBottomLayer [$tech findLayer TopMetal1]
-  $params setCutLayer [$tech findLayer TopVia2]
-  $params setTopLayer [$tech findLayer TopMetal2]
-  $params setXCutSize $cut
-  $params setYCutSize $cut
-  $params setXCutSpacing $spacing
-  $params setYCutSpacing $spacing
-  $params setNumCutCols $columns
-  $params setNumCutRows $rows
-  foreach side {XBottomEnclosure YBottomEnclosure XTopEnclosure YTopEnclosure} { $params set$side $enclosure }
-  set via [odb::dbVia_create $block $name]
-  $via setViaParams $params
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  set free [expr {$vertical ? [list [list $y0 $y1]] : [list [list $x0 $x1]]}]
+  foreach box $top_vias {
+    lassign $box bx0 by0 bx1 by1
+    if {$vertical} {
+      if {$bx1 <= $x0 - $spacing || $bx0 >= $x1 + $spacing} { continue }
+      set c [expr {$by0 - $spacing}]
+      set d [expr {$by1 + $spacing}]
+    } else {
+      if {$by1 <= $y0 - $spacing || $by0 >= $y1 + $spacing} { continue }
+      set c [expr {$bx0 - $spacing}]
+      set d [expr {$bx1 + $spacing}]
+    }
+    set pieces {}
+    foreach piece $free {
+      lassign $piece a b
+      if {$d <= $a || $c >= $b} { lappend pieces $piece; continue }
+      if {$c > $a} { lappend pieces [list $a $c] }
+      if {$d < $b} { lappend pieces [list $d $b] }
+    }
+    set free $pieces
+  }
+
+  set index 0
+  foreach piece $free {
+    lassign $piece a b
+    if {$b - $a < $cut + 2 * $enclosure} { continue }
+    if {$vertical} {
+      set y0 $a
+      set y1 $b
+    } else {
+      set x0 $a
+      set x1 $b
+    }
+    set columns [expr {max(1, ($x1 - $x0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+    set rows [expr {max(1, ($y1 - $y0 - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    foreach side {XBottomEnclosure YBottomEnclosure XTopEnclosure YTopEnclosure} { $params set$side $enclosure }
+    set via [odb::dbVia_create $block ${name}_$index]
+    $via setViaParams $params
+    odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    incr index
+  }
 }
 
 # Boxes of a net's wires on one layer.
@@ -48,6 +85,21 @@ proc net_boxes {net layer} {
     }
   }
   return $boxes
+}
+
+# Vias of the grid on TopVia2, both nets, taken before any pad strap is added.
+set grid_top_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} { continue }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      if {[[$via getBottomLayer] getName] eq "TopMetal1"} {
+        lappend grid_top_vias [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
 }
 
 set joined 0
@@ -174,10 +226,10 @@ foreach inst [$block getInsts] {
     set landing_overlap [list $lx0 $a $lx1 $b]
   }
   if {$strap_layer ne $ring_layer} {
-    add_via_array $block $swire ${name}_ring_via {*}$ring_overlap
+    add_via_array $block $swire ${name}_ring_via {*}$ring_overlap [expr {!$across_y}] $grid_top_vias
   }
   if {$strap_layer ne $landing_layer} {
-    add_via_array $block $swire ${name}_pad_via {*}$landing_overlap
+    add_via_array $block $swire ${name}_pad_via {*}$landing_overlap [expr {!$across_y}] $grid_top_vias
   }
   incr joined
 }

@@ -57,10 +57,22 @@ foreach net [$block getNets] {
   }
 }
 
-# A second pass corrects for the wire from the chosen net to the mux, which the first cannot know.
+# Each mux is fed through a buffer of its own, placed at the driver of the chosen net. The wire to
+# the mux runs several hundred um, and hung on the tree net it delayed that net's registers by up to
+# 0.23 ns at the slow corner. A second pass corrects for the buffer and its wire, which the first
+# cannot know.
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {mux clock} {u_core.u_clock_reset.u_smp_clock_mux.u_mux clk_smp u_core.u_clock_reset.u_spi_clock_mux.u_mux clk_spi} {
   set test_input [[$block findInst $mux] findITerm A1]
   set target [expr {$core_mean - [mean_shift_arrival $clock] + [shift_arrival [get_pins $mux/A1]]}]
+  # The buffer and its net are named apart, because the SPEF reader takes a node of a net that shares
+  # an instance's name for a pin of that instance and drops the net's parasitics.
+  set tap [odb::dbInst_create $block $tap_master ${clock}_test_buffer]
+  set tap_net [odb::dbNet_create $block ${clock}_test_tap]
+  $tap_net setSigType CLOCK
+  $test_input disconnect
+  $test_input connect $tap_net
+  [$tap findITerm X] connect $tap_net
   for {set pass 0} {$pass < 2} {incr pass} {
     set best ""
     foreach entry $tree_nets {
@@ -74,15 +86,17 @@ foreach {mux clock} {u_core.u_clock_reset.u_smp_clock_mux.u_mux clk_smp u_core.u
       if {abs($time - $target) > $best + 0.02} { continue }
       lassign [$driver getAvgXY] found x y
       set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-      if {$chosen eq "" || $distance < [lindex $chosen 1]} { set chosen [list $net $distance $time] }
+      if {$chosen eq "" || $distance < [lindex $chosen 1]} { set chosen [list $net $distance $time $driver] }
     }
-    lassign $chosen net distance time
-    $test_input disconnect
-    $test_input connect $net
+    lassign $chosen net distance time driver
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation {*}[[$driver getInst] getLocation]
+    $tap setPlacementStatus PLACED
     set target [expr {$target - ([mean_shift_arrival $clock] - $core_mean)}]
   }
-  utl::info FLW 993 [format "%s test input moved to %s, %.0f um away; its registers clock %.3f ns after the core registers' mean" \
-    $mux [$net getName] [expr {$distance / 1000.0}] [expr {[mean_shift_arrival $clock] - $core_mean}]]
+  utl::info FLW 993 [format "%s test input fed from %s through %s, %.0f um away; its registers clock %.3f ns after the core registers' mean" \
+    $mux [$net getName] [$tap getName] [expr {$distance / 1000.0}] [expr {[mean_shift_arrival $clock] - $core_mean}]]
 }
 
 # CONSTRAINTS AGAINST THE TREE

@@ -6,3 +6,4 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 005,RTL a7c13ab,global route,0.000,0.000,0.100,0.0988,32,,,,trees from the clk pad and both test clock muxes; SRAMs built 0.8 ns early; 32 tracks over the adjusted capacity at the spine corners
 006,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,-0.029,0.0991,2,205,1024744,57.7,signal nets route clean; all 205 markers on grid vias; shift hold -0.029 ns at a sample port; router extraction loads port nets with 1.62 pF
 007,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,0.026,0.0991,3,205,1024397,57.7,test clock mux inputs moved up the core tree; every mode meets setup and hold; clk_core skew 0.305 ns slow from the mux wires; all 205 markers on grid vias
+008,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,0.048,0.0991,1,0,,,pad strap vias split around the grid's own; nested TopVia1 removed; test clock muxes fed through buffers; clk_core skew 0.095 ns slow; flow constraints miss -1.488 ns at two lockup latches
