@@ -18,12 +18,12 @@ This is the trial netlist: the whole RTL at full size, its testbench, constraint
 layout flow through placement in CI, and a first trial of the clock tree and routing. The design
 is **not signed off**: there is no GDS yet and no whole sign-off run. Open items stand in
 signoff/pending. Figures come from the runs recorded in runs/ and from the bench and checks in CI
-at commit 7bbeb72 or later.
+of the landed commit.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup met in every mode: clk_core +0.72 ns placed, +1.27 ns routed (extracted by the router's flow, not by sign-off) | runs 004, 007 |
-| Hold | no violation at slow and fast | worst +0.026 ns routed (shift mode); -0.66 ns placed, before the tree | runs 007, CI |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup met in every mode: clk_core +0.72 ns placed, +1.27 ns routed (OpenROAD's extraction, not sign-off's) | runs 004, 008 |
+| Hold | no violation at slow and fast | worst +0.048 ns routed; -0.66 ns placed, before the tree | run 008, CI |
 | Cells | about 31,000 | 52,291 (8,966 registers) at 8 lanes: open | CI synthesis, runs/004 |
 | Demapper lanes | 8, 16 or 32, nearest 31,000 cells | 8 | runs/004 |
 | Demapper pass | 512/LANES cycles per SF9 symbol (cycles x lanes at most 512) | 63.96 cycles at 8 lanes, 511.7 | bench, test=workload |
@@ -34,7 +34,7 @@ at commit 7bbeb72 or later.
 | Memory BIST | all twelve SRAMs | passes on good SRAMs and names each corrupted SRAM, on the placed netlist | CI |
 | Bench | twelve runs | all pass; mutation check 26 of 30 and 14 of 20 caught (bars met) | CI |
 | Equivalence | placed netlist equal to the RTL | equivalent | CI |
-| Routing | Metal1 to Metal5, clean | routed on Metal2 to Metal5; 205 router markers, all on power-grid vias | run 007 |
+| Routing | Metal1 to Metal5, clean | trial route on Metal2 to Metal5 with no router marker; clk_core skew 0.095 ns | run 008 |
 | IR drop | 2% at 1.25 x peak (1.6% at the workload) | not run | open |
 | Electromigration | under 70% of the DC limit | not run | open |
 | DRC, LVS | clean | not run (no GDS) | open |
