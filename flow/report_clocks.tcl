@@ -66,6 +66,14 @@ proc clock_arrival {pin clock corner} {
   return ""
 }
 
+# A register clocked on the falling edge sees the clock's falling edge rise at its pin.
+proc falling_edge_register {pin} {
+  utl::redirectStringBegin
+  report_arrival -scene slow $pin
+  set text [utl::redirectStringEnd]
+  return [regexp {\(clk_[a-z]+ v\) r -?[0-9]} $text]
+}
+
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 set report [open $::env(REPORT) w]
@@ -75,25 +83,47 @@ puts $report ""
 
 # REGISTERS
 # Rising-edge flops only: macros and clock gates are left out, as the sign-off figures leave them.
+# The search behind a test clock mux also finds the other clock's registers, so a register belongs
+# to the clock that arrives at it, and one that no clock reaches is an error.
 puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner flops min mean max skew]
 set register_pins {}
+set unclocked 0
 foreach clock {clk_core clk_smp clk_spi} {
-  set pins {}
-  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} { continue }
-    set gate 0
-    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[get_property $out is_clock]} { set gate 1 }
-    }
-    if {!$gate} { lappend pins $pin }
+  dict set register_pins $clock {}
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} { continue }
+  set gate 0
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $out is_clock]} { set gate 1 }
   }
-  dict set register_pins $clock $pins
+  if {$gate} { continue }
+  set owner ""
+  foreach clock {clk_core clk_smp clk_spi} {
+    if {[clock_arrival $pin $clock slow] ne ""} { set owner $clock; break }
+  }
+  if {$owner eq ""} {
+    if {[falling_edge_register $pin]} { continue }
+    incr unclocked
+    utl::warn FLW 985 "no rising clock edge arrives at [get_full_name $pin]"
+    continue
+  }
+  dict lappend register_pins $owner $pin
+}
+if {$unclocked > 0} {
+  utl::error FLW 984 "$unclocked registers have no clock arrival"
+}
+foreach clock {clk_core clk_smp clk_spi} {
+  set pins [dict get $register_pins $clock]
   foreach corner {slow fast} {
     set times {}
     foreach pin $pins {
       set time [clock_arrival $pin $clock $corner]
       if {$time ne ""} { lappend times $time }
+    }
+    if {[llength $times] == 0 || [llength $times] != [llength $pins]} {
+      utl::error FLW 981 "$clock arrives at [llength $times] of [llength $pins] registers at $corner"
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -117,6 +147,9 @@ foreach macro_pin [lsort [lmap pin [get_pins *.u_macro/A_CLK] { get_full_name $p
   foreach corner {slow fast} {
     set macro_time [clock_arrival [get_pins $macro_pin] clk_core $corner]
     set times [lmap pin $read_pins { clock_arrival $pin clk_core $corner }]
+    if {$macro_time eq "" || [llength $read_pins] == 0 || "" in $times} {
+      utl::error FLW 982 "no clock arrival at $macro_pin or its read registers at $corner"
+    }
     set low [tcl::mathfunc::min {*}$times]
     set lead [expr {$low - $macro_time}]
     if {$least_lead eq "" || $lead < $least_lead} { set least_lead $lead }
@@ -127,3 +160,8 @@ foreach macro_pin [lsort [lmap pin [get_pins *.u_macro/A_CLK] { get_full_name $p
 puts $report ""
 puts $report [format "least SRAM lead %.3f ns" $least_lead]
 close $report
+
+# An SRAM clocked after its read registers would shorten the read path by the difference.
+if {$least_lead eq "" || $least_lead < 0} {
+  utl::error FLW 983 "an SRAM is clocked after its read registers (least lead $least_lead ns)"
+}

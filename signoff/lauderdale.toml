@@ -2,10 +2,14 @@ include = "signoff/lauderdale.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's results folder; another build is judged with -D results=FOLDER.
+[vars]
+results = "build/flow/lauderdale/results"
+
 [files]
-synth = "build/flow/lauderdale/results/1_synth.v"
-def = "build/flow/lauderdale/results/6_final.def"
-gds = "build/flow/lauderdale/results/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
@@ -54,3 +58,31 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 workload = "test=workload"
 from_ns = "demap_window_start_ns"
 to_ns = "demap_window_end_ns"
+
+# OUTPUT PADS
+# The output pads' Liberty capacitance limits (0.7 to 2.6 pF) lie below the 10 pF board load, while
+# their delay tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_spi_miso/pad",
+        "u_pad_scan_out*/pad"]
+reason = "a board load of 10 pF lies above the pad's Liberty limit but within its tables"
+
+# SCAN
+# The RTL has the scan ports, with scan_out driven low. The layout scripts swap the flops, stitch
+# the chains and add a lockup latch wherever a chain changes clock tree.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis by the layout scripts"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds shift data for half a cycle where a chain passes between clock trees"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour on this die. A release leaves them
+# out above 10,000 cells, and every run prints that they were left out.
+[decks]
+extra_rules = false
