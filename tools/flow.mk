@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makef
   TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route equivalence early check-floorplan layout-image
+.PHONY: synth floorplan place cts grt route final equivalence early check-floorplan layout-image
 
 # SYNTHESIS
 # The netlist is flat, with each cell named after its unit; the reference and the stages serve the
@@ -55,7 +55,12 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) $(LAUDERDALE_ROOT)/constraints/func.sdc $(LAU
 # flow is told that its own synthesis outputs are old, so it takes the netlist as given.
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl) \
+# The layout is rebuilt when a hook changes, not when a report or export script does.
+FLOW_HOOKS := $(filter-out %/report_stage.tcl %/report_placed.tcl %/report_clocks.tcl \
+  %/export_stage.tcl %/export_equivalence.tcl %/congestion_image.tcl %/layout_image.tcl \
+  %/handoff_views.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
+
+$(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(FLOW_HOOKS) \
     $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
 	cp $(LAUDERDALE_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
@@ -125,9 +130,22 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
 	$(call stage_reports,5_route,STAGE_DEF=$(RESULTS)/5_route.def,$(ROUTED_TIMING))
 	echo "router DRC markers: $$(grep -c 'violation type' $(FLOW_BUILD)/reports/5_route_drc.rpt)"
 
+# FINISH
+# The finish stage writes the final database, DEF and netlist, and KLayout merges the stream into
+# 6_1_merged.gds. Seal ring and fill are added to the stream alone, by the finish-gds target.
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.def
+	$(ORFS) finish
+	test -s $(RESULTS)/6_1_merged.gds
+	$(call stage_reports,6_final,STAGE_DEF=$(RESULTS)/6_final.def,$(ROUTED_TIMING))
+
+$(RESULTS)/6_final.v $(RESULTS)/6_1_merged.gds: $(RESULTS)/6_final.def
+
 # EQUIVALENCE
-# The placed netlist against the RTL. Scan shift is held off, and scan_out, which only the layout
-# drives, is taken off both sides. The checker refuses links and inputs in its own folder, so it
+# EQ_STAGE names the netlist to prove against the RTL: the placed one in CI, the final one at
+# sign-off. Scan shift is held off, and scan_out, which only the layout drives, is taken off both
+# sides. The checker refuses links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
 EQ_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -135,12 +153,14 @@ EQ_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 
-equivalence: $(RESULTS)/3_place.def
+EQ_STAGE ?= 3_place
+
+equivalence: $(RESULTS)/$(EQ_STAGE).def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(LAUDERDALE_ROOT) && $(SYNTHESIS) ref --top lauderdale_chip $(addprefix --lib ,$(EQ_LIBS)) \
 	  --remove-port scan_out --three-state --findings $(EQ_DIR)/in/reference.findings \
 	  -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
-	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/3_place.odb NETLIST=$(EQ_DIR)/in/placed.v \
+	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/$(EQ_STAGE).odb NETLIST=$(EQ_DIR)/in/placed.v \
 	  $(LAYOUT) -exit flow/export_equivalence.tcl > $(EQ_DIR)/export.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
