@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 # Layout sees every mode at once, with test_mode and scan_en left free, so the functional clocks and
 # the scan clock are all defined and the shift paths between domains are timed and repaired on clk_scan.
@@ -46,16 +44,17 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # SAMPLE PORT
+# Port budgets are given at the pads, against the clock at its pin, so they do not follow the tree.
 set sample_inputs [get_ports {smp_valid smp_chan[*] smp_data[*]}]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 14.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival clk_smp] -min 2.0 $sample_inputs
+set_input_delay -clock clk_smp -max 14.0 $sample_inputs
+set_input_delay -clock clk_smp -min 2.0 $sample_inputs
 
 # SPI PORT
 # The host drives spi_mosi and spi_cs_n from the falling edge of spi_sclk, and the chip samples them on the rising edge.
-set_input_delay {*}[at_mean_arrival clk_spi] -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival clk_spi] -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}[at_mean_arrival clk_spi] -max 35.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival clk_spi] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock clk_spi -max 35.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # The MISO driver is enabled by spi_cs_n without a clock. Bit 7 of the first byte is 0, which the bus
 # pull-down gives while the driver is off, so the enable has until bit 6 is sampled on the second rising
 # edge. With the 40 ns and 35 ns port budgets inside this path, 150 ns leaves 75 ns from pin to pin.
@@ -76,7 +75,7 @@ set_output_delay -clock clk_core -min 0.0 [get_ports {irq bist_done bist_fail}]
 # In shift mode every port but the clock has a quarter of the scan period. rst_n and bist_start are timed
 # here only, since their functional paths end at synchronizers a few cells from the pads.
 set tester_inputs [get_ports {rst_n bist_start test_mode scan_en scan_in[*] smp_valid smp_chan[*] smp_data[*] spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival clk_scan] -max 10.0 -add_delay $tester_inputs
-set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay $tester_inputs
-set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 -add_delay [all_outputs]
-set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 -add_delay [all_outputs]
+set_input_delay -clock clk_scan -max 10.0 -add_delay $tester_inputs
+set_input_delay -clock clk_scan -min 0.0 -add_delay $tester_inputs
+set_output_delay -clock clk_scan -max 10.0 -add_delay [all_outputs]
+set_output_delay -clock clk_scan -min 0.0 -add_delay [all_outputs]

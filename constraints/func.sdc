@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 create_clock -name clk_core -period 8.695 [get_ports clk]
 create_clock -name clk_smp -period 31.25 [get_ports smp_clk]
@@ -44,16 +42,17 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # SAMPLE PORT
+# Port budgets are given at the pads, against the clock at its pin, so they do not follow the tree.
 set sample_inputs [get_ports {smp_valid smp_chan[*] smp_data[*]}]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 14.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival clk_smp] -min 2.0 $sample_inputs
+set_input_delay -clock clk_smp -max 14.0 $sample_inputs
+set_input_delay -clock clk_smp -min 2.0 $sample_inputs
 
 # SPI PORT
 # The host drives spi_mosi and spi_cs_n from the falling edge of spi_sclk, and the chip samples them on the rising edge.
-set_input_delay {*}[at_mean_arrival clk_spi] -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival clk_spi] -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}[at_mean_arrival clk_spi] -max 35.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival clk_spi] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock clk_spi -max 35.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # The MISO driver is enabled by spi_cs_n without a clock. Bit 7 of the first byte is 0, which the bus
 # pull-down gives while the driver is off, so the enable has until bit 6 is sampled on the second rising
 # edge. With the 40 ns and 35 ns port budgets inside this path, 150 ns leaves 75 ns from pin to pin.

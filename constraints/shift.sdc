@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # CLOCKS
 create_clock -name clk_scan -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
@@ -22,8 +20,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # PORTS
+# The tester's budgets are given at the pads, against the clock at its pin.
 set tester_inputs [get_ports {rst_n bist_start scan_en scan_in[*] smp_valid smp_chan[*] smp_data[*] spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival clk_scan] -max 10.0 $tester_inputs
-set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $tester_inputs
-set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 [all_outputs]
-set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 [all_outputs]
+set_input_delay -clock clk_scan -max 10.0 $tester_inputs
+set_input_delay -clock clk_scan -min 0.0 $tester_inputs
+set_output_delay -clock clk_scan -max 10.0 [all_outputs]
+set_output_delay -clock clk_scan -min 0.0 [all_outputs]

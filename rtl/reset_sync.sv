@@ -21,6 +21,13 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_sync_n = test_mode ? test_rst_n : stage;
+  // A kit multiplexer keeps the bypass apart from the synchronizer. Synthesis otherwise merged rst_n
+  // into the synchronized reset, so the raw reset reached every register's reset pin.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
