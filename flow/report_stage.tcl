@@ -38,7 +38,8 @@ if {$routed} {
   if {![info exists ::env(STAGE_DEF)]} {
     utl::error FLW 992 "a routed stage is timed from its DEF"
   }
-  set spef [file rootname $::env(STAGE_DEF)].spef
+  # A name of our own: the finish stage leaves the router's extraction in 6_final.spef.
+  set spef [file rootname $::env(STAGE_DEF)]_extracted.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_DEF)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -4,7 +4,7 @@
 # clock tree stay together and are walked in serpentine strips: trees behind an inverted clock
 # first, then the others by their mean height from south to north, each sample or SPI tree followed
 # by a stretch of the core tree. A lockup latch on the launching clock sits wherever a chain moves to
-# another clock tree, and no chain ends on a synchronizer's first stage.
+# another clock tree, and no chain ends or changes tree on a synchronizer's first stage.
 set chain_count 6
 set strip_height 40.0
 set block [ord::get_db_block]
@@ -162,19 +162,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
     foreach tree $others { lappend order {*}[dict get $walks $tree] }
   }
 
-  # The end of the chain moves back past any first synchronizer stage of its tree.
-  set end [expr {[llength $order] - 1}]
-  set tail_tree [lindex $order $end 3]
-  for {set i $end} {$i >= 0 && [lindex $order $i 3] eq $tail_tree} {incr i -1} {
-    if {![first_stage [lindex $order $i 0] $tree_of]} {
-      set keep [lindex $order $i]
-      set order [lreplace $order $i $i]
-      lappend order $keep
-      break
+  # Where the chain ends or moves to another tree, the last flop of a tree must not be a first
+  # synchronizer stage, since its Q would then also feed a lockup latch or a pad. Such a flop changes
+  # place with the nearest earlier flop of its tree that is no first stage.
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set tree [lindex $order $i 3]
+    if {$i < [llength $order] - 1 && [lindex $order [expr {$i + 1}] 3] eq $tree} { continue }
+    if {![first_stage [lindex $order $i 0] $tree_of]} { continue }
+    set moved 0
+    for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $order $j 3] eq $tree} {incr j -1} {
+      if {![first_stage [lindex $order $j 0] $tree_of]} {
+        set keep [lindex $order $j]
+        set order [linsert [lreplace $order $j $j] $i $keep]
+        set moved 1
+        break
+      }
     }
-  }
-  if {[first_stage [lindex $order end 0] $tree_of]} {
-    utl::error FLW 975 "chain $k can only end on a first synchronizer stage"
+    if {!$moved} {
+      utl::error FLW 975 "chain $k leaves a stretch of [lindex [split $tree /] 0] on a first synchronizer stage"
+    }
   }
 
   # Stitching.

@@ -149,7 +149,11 @@ def main():
         sys.exit("FAIL the DEF has no rows")
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] for row in rows), max(row[1] + round(row[3] * units) for row in rows))
-    inner = [box_of(component, sizes, units) for name, component in components.items() if name not in ring]
+    # Fill cells of the finished layout only occupy what the placement left free.
+    filler = {name for name, component in components.items()
+              if component[0].startswith(("sg13g2_fill_", "sg13g2_decap_"))}
+    inner = [box_of(component, sizes, units) for name, component in components.items()
+             if name not in ring and name not in filler]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in inner)
     utilization = 100.0 * used / core_area
@@ -168,7 +172,7 @@ def main():
     halo = round(HALO_UM * units)
     macro_boxes = {name: box_of(component, sizes, units) for name, component in macros.items()}
     cells = [(name, box_of(component, sizes, units)) for name, component in components.items()
-             if name not in ring and name not in macros]
+             if name not in ring and name not in macros and name not in filler]
     for name, component in sorted(macros.items()):
         box = macro_boxes[name]
         orient = component[4]
