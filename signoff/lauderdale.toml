@@ -141,6 +141,107 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
 model = ["views/bondpad_70x70.v"]
 
+# COVERAGE
+# Code that no input can reach.
+[[coverage.exclude]]
+module = "bin_store_manager"
+text = ["(chain_addr < 7'(SLOTS))", "(link_slot < 7'(SLOTS))"]
+reason = "every slot number comes from the free-slot search over the 96 slots, so no index of 96 or more reaches the chain ports"
+
+[[coverage.exclude]]
+module = "complex_multiplier"
+text = ["if (shifted > 18'sd32767) begin", "end else if (shifted < -18'sd32768) begin"]
+reason = "the operands come from 12-bit samples, and the dechirp and the halving butterflies keep every part below about 2,900, far inside 16 bits"
+
+[[coverage.exclude]]
+module = "demapper"
+text = ["if (extrinsic > 13'sd63) begin"]
+reason = "metrics have 4 bits and the best bin on each side of a symbol bit has a partner across that bit alone with the same other priors, so the value stays within 15 of zero; bits above SF have no bin with a one and only fall"
+
+[[coverage.exclude]]
+module = "block_decoder"
+text = ["end else if (extrinsic > 13'sd63) begin", "end else if (extrinsic < -13'sd64) begin"]
+reason = "its inputs stay within 15 of zero, and every codeword bit lies in a codeword of weight 4 or less, so the extrinsic prior stays within 45 of zero"
+
+[[coverage.exclude]]
+module = "sram_*"
+text = ["end else if (compare_pipe[1] && (rdata"]
+reason = "the memory model returns what was written, so a March C- compare differs only on a defective macro"
+
+[[coverage.exclude]]
+module = "sync_tracker"
+text = ["assign work_preamble"]
+reason = "the register file raises preamble counts of 0 and 1 to 2 before they reach the tracker"
+
+# CROSSINGS
+# Entries are taken in order, so the SPI frame reset comes ahead of the general rst_n entry.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_clock_reset.u_cs_sync.meta"]
+reason = "chip select is watched on clk, so a frame that began during reset stays blocked"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_core.u_bist_sequencer.u_start_sync.meta"]
+reason = "the self-test start pin is a level, taken on its rising edge after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.req_toggle", "u_core.u_register_file.ack_toggle"]
+reason = "request and acknowledge toggles of the SPI handshake, one bit each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_fifo.wr_gray", "u_core.u_smp_fifo.rd_gray", "u_core.u_smp_frontend.drop_gray"]
+reason = "Gray-coded FIFO pointers and drop count, of which one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_register_file.spi_status"]
+to = ["u_core.u_spi_slave.u_status_sync.meta"]
+reason = "status levels that are each read on their own; a request carries the READY bit that its frame showed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata", "u_core.u_spi_slave.req_read",
+        "u_core.u_spi_slave.req_ready", "u_core.u_spi_slave.req_refused"]
+reason = "request fields held from the request toggle to the acknowledge, taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_file.rd_data"]
+reason = "read data held from the acknowledge toggle on, shifted out only once the synchronized acknowledge matches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_fifo.entry"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_fifo_reset_sync.stage"]
+reason = "the FIFO read side's reset asserts the sample front end's reset synchronizer, so the front end leaves reset after the read side"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n", "u_core.u_clock_reset.frame_blocked"]
+to = ["u_core.u_spi_slave.*", "spi_miso"]
+reason = "the SPI frame logic is held in reset while chip select is high, rst_n is low or the frame is blocked, and leaves it as chip select falls, while spi_sclk stays low for at least half a period"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n bypasses every reset synchronizer, and the tester holds it steady through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts every reset synchronizer at once, and each releases on its own clock"
+
 # POWER
 # The grid is sized on the window in which the demapper iterates on a full store while the
 # transform serves all four channels, not on the whole run's average.
