@@ -375,9 +375,9 @@ cleared by the datapath reset unless the table says otherwise.
      - C
      - RW
      - 0x0402
-     - bit 0 enable; bits 2 to 1 spreading factor (0: SF7, 1: SF8, 2: SF9); bits 5 to 4 coding
-       rate minus one (0 to 3 for 4/5 to 4/8); bits 11 to 8 preamble windows needed for
-       detection (2 to 15; 0 and 1 act as 2)
+     - bit 0 enable; bits 2 to 1 spreading factor (0: SF7, 1: SF8, 2: SF9; 3 acts as 2); bits 5
+       to 4 coding rate minus one (0 to 3 for 4/5 to 4/8); bits 11 to 8 preamble windows needed
+       for detection (2 to 15; 0 and 1 act as 2)
    * - 0x21 + 8c
      - ``CH_LENGTH``
      - C
@@ -444,7 +444,7 @@ one from ``RESULT_DATA``, in order.
      - passes run, 1 to 4
    * -
      - 9 to 8
-     - spreading factor code, as in ``CH_CONFIG``
+     - spreading factor code of the decoded packet (0 to 2), as in ``CH_CONFIG``
    * -
      - 7 to 0
      - payload length L in bytes

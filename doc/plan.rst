@@ -154,7 +154,7 @@ with
 
 - P0[n] = (512 n^2 / N - 512 n) mod 1024,
 - P[n] = (P0[n] + 1024 c n / N) mod 1024, where c is the channel's frequency offset in bins
-  (signed, |c| < N/4).
+  (signed, abs(c) < N/4).
 
 Up mode serves every window but the downchirp window, which the tracker marks for down mode.
 
@@ -175,7 +175,7 @@ bitrev_SF(k).
 Log magnitude
 ~~~~~~~~~~~~~
 
-- mag(k) = max(|re|, |im|) + (min(|re|, |im|) >> 1), 17 bits.
+- mag(k) = max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1), 17 bits.
 - lc(m) = 0 for m < 2, else 2 msb(m) + bit (msb(m) - 1) of m, where msb is the position of
   the leading one.
 - The peak is the bin with the largest magnitude, the lowest bin on a tie. pc = lc(peak).
@@ -559,3 +559,98 @@ and the total should lie well under the 1.6% that sign-off must read at the work
 That estimate rests on hand figures, not on sign-off's analysis, which has not run yet. The
 workload's power is taken over the window in which the demapper iterates on a full store while the
 transform serves all four channels, which the workload run marks.
+
+Hand-off views
+--------------
+
+The chip is handed to integration as a set of views built from the final layout by ``make handoff``.
+They land in build/handoff (``HANDOFF_DIR`` moves them), and the target fails when any of them is
+missing or empty. None of them is committed, since each follows the layout of the run that built it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+   * - layout with seal ring and fill
+     - ``lauderdale_chip.gds``
+     - the final stream, copied
+   * - abstract
+     - ``lauderdale_chip.lef``
+     - the final database
+   * - netlist for simulation
+     - ``lauderdale_chip.v``
+     - the final database, without fill, pad fillers, corner cells and bond pads
+   * - netlist with supplies
+     - ``lauderdale_chip_pg.v``
+     - the final database, every cell, with VDD, VSS, IOVDD and IOVSS connected
+   * - parasitics
+     - ``lauderdale_chip_CORNER.spef``
+     - the final DEF, extracted at each corner
+   * - timing model
+     - ``lauderdale_chip_CORNER.lib``
+     - the func mode on the extracted layout, at each corner
+   * - constraints
+     - ``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc``
+     - the repository's constraints, copied
+   * - functional constraints as timed
+     - ``lauderdale_chip_func.sdc``
+     - written by the timer at the slow corner
+
+Corners
+~~~~~~~
+
+The views come at the three sign-off corners, each from the kit's Liberty at that corner. The kit
+has no SRAM view at -40 C, so the fast corner takes its -55 C one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and SRAMs
+     - Pads
+     - Capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V core and 3.0 V pad supply, 125 C
+     - 1.12 x nominal
+   * - ``typ_1p20V_25C``
+     - 1.2 V, 25 C
+     - 1.2 V core and 3.3 V pad supply, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - 1.32 V core and 3.6 V pad supply, -40 C
+     - 0.88 x nominal
+
+The kit's extraction rules are nominal only. We scale every capacitance, coupling included, by
+1.12 at the slow corner and 0.88 at the fast one, the spread that sign-off applies to the same
+rules, and keep resistance nominal, which is how sign-off extracts the same layout. The port nets
+have no entry in the SPEF files, because the metal from a bond pad to its pad cell belongs to the pad
+cell and is counted in its Liberty capacitance.
+
+Each timing model is written in a session of its own. With several corners loaded, the fast model
+would take the slow corner's clock-to-output and hide hold misses at the board.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+- The timing model is one cell, ``lauderdale_chip``, whose ports are the bond pads. Every arc runs
+  through the pad cells, so setup and hold are given at the pad, and a clock-to-output delay
+  includes the output pad driving its load. The output tables reach 15 pF, which covers the
+  board load of the port budgets.
+- Only the func mode is modelled. The bist mode has the same constraints, and scan shift is a
+  tester mode.
+- The model assumes an ideal edge at every input, because it is written without the constraints'
+  driving cell, which would otherwise be counted into every arc from a clock pad. It holds no OCV
+  derate and no clock uncertainty, so the board's edge rates and margins come on top.
+- Clock insertion from each clock pad to the registers is given by the model's clock tree arcs,
+  at its earliest and latest.
+- The supply pads appear in the model as inputs without capacitance and in the abstract as power
+  and ground pins. The VDD and VSS pins of the abstract also list the TopMetal1 and TopMetal2 straps
+  of the core grid, but only the bond pads are bonded. The abstract blocks every metal layer over
+  the die.
+- The copied constraints are read from the hand-off folder as the working folder, since
+  ``bist.sdc`` sources ``constraints/func.sdc``. ``lauderdale_chip_func.sdc`` stands alone and fits
+  the delivered netlist and SPEF.
