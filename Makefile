@@ -13,7 +13,6 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/netsim.mk
 -include tools/finish_gds.mk
--include tools/em.mk
 -include tools/handoff.mk
 
 # MODEL AND CASES
@@ -73,6 +72,25 @@ final-clocks:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.def --config flow/config.mk
+
+# ELECTROMIGRATION
+# Supply current density at 1.25 times the workload's current, from the current tables of sign-off's
+# static IR analysis, against 70% of the technology LEF's DC limits. The cell, pad and SRAM views give
+# the pin metal through which the grid is fed and drawn.
+EM_IR_DIR ?= $(BUILD)/signoff/lauderdale/ir
+EM_REPORT ?= $(BUILD)/signoff/em_check.rpt
+EM_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+EM_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+EM_LEFS := $(EM_PLATFORM_LEF)/sg13g2_tech.lef $(EM_PLATFORM_LEF)/sg13g2_stdcell.lef $(EM_PLATFORM_LEF)/sg13g2_io.lef \
+  $(EM_PLATFORM_LEF)/bondpad_70x70.lef $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(EM_SRAM_LEF)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+.PHONY: em-check
+
+em-check:
+	mkdir -p $(dir $(EM_REPORT))
+	set -o pipefail; cd $(ROOT) && python3 scripts/em_check.py $(EM_IR_DIR) $(addprefix --lef ,$(EM_LEFS)) \
+	  | tee $(EM_REPORT)
 
 # CONTINUOUS INTEGRATION
 test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan scan-sim bist-sim

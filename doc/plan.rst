@@ -553,12 +553,164 @@ connection reached only two of them. TopMetal1 straps run vertically (4 um at a 
 TopMetal2 straps horizontally (6 um at 67.2 um), Metal1 follows the cell rows, and each SRAM gets
 Metal5 straps (4 um at a 40 um pitch) over its Metal4 supply pins, tied up to TopMetal1.
 
-The first estimate of the drop, at 1.25 times a 50 mW peak (62.5 mA), is about 1 mV across the
-mesh, 0.2 mV in the pad straps and far less in the rails and vias, so the pads and ring dominate
-and the total should lie well under the 1.6% that sign-off must read at the workload's own power.
-That estimate rests on hand figures, not on sign-off's analysis, which has not run yet. The
-workload's power is taken over the window in which the demapper iterates on a full store while the
-transform serves all four channels, which the workload run marks.
+The workload's power is taken over the window in which the demapper iterates on a full store while
+the transform serves all four channels, which the workload run marks. Sign-off reads 63.5 mW there
+and a static drop of 0.27% on VDD (run 009), against the limit of 1.6% at the workload's own power,
+which is the 2% target at 1.25 times since a static drop is linear in the load. An estimate by hand
+before the first analysis gave about 1 mV across the mesh and 0.2 mV in the pad straps, the same
+order as the 3.2 mV read.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Every grid wire, via and pad connection must carry less than 70% of its DC electromigration limit at
+1.25 times the workload's current. The limits are the DCCURRENTDENSITY figures of the technology
+LEF, in mA per um of width for a metal and in mA per cut for a via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - DC limit
+     - 70% of it
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - 0.28 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+     - 0.98 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+     - 7 mA per cut
+
+The LEF names no temperature. The kit's process specification (SG13G2 Process Specification,
+section Maximum Current Densities) gives the same figures for a failure rate under 0.01% in 11 years
+at 105 C and gives none for 125 C. We therefore take the LEF's figures unchanged as the limit at
+125 C. The worst grid element below stays under a fifth of the limit, which leaves room for a
+derating to 125 C that the kit does not give.
+
+The check (``make em-check``, scripts/em_check.py) reads the current of every resistor that
+sign-off's static IR analysis solved, scales it by 1.25 and places it on the layout: the wires and
+vias of the supply nets, and the pin metal of the pads, bond pads, SRAMs and standard cells through
+which the grid is fed and drawn. Segments that run side by side along one wire add their currents
+in each cross-section, and the current of a via is shared by all of its cuts. A row that cannot be
+placed on the layout fails the check. So does a pad that carries no current, because the run was
+then fed elsewhere and says nothing of the pad connections.
+
+The figures come from sign-off's power and ir checks on the final layout of run 009. The workload's power is
+63.5 mW at the typical corner (1.2 V, 25 C) in the window in which the demapper iterates on a full
+store, and the grid is fed at the bond pads of the six VDD and six VSS core pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Element
+     - Worst share of the limit
+     - Current at 1.25 times
+     - Layer and size
+     - Place (um)
+   * - VDD
+     - wire
+     - 11.0%
+     - 0.048 mA
+     - Metal1 rail, 0.44 um
+     - (1554.8, 1304.1)
+   * - VDD
+     - via
+     - 3.8%
+     - 0.85 mA
+     - TopVia1, 16 cuts
+     - (2496.3, 926.8)
+   * - VDD
+     - pad connection
+     - 6.3%
+     - 15.2 mA
+     - TopMetal2, 15 um
+     - ``u_pad_east_vdd1``
+   * - VSS
+     - wire
+     - 17.9%
+     - 0.079 mA
+     - Metal1 rail, 0.44 um
+     - (2526.8, 2018.5)
+   * - VSS
+     - via
+     - 3.8%
+     - 0.84 mA
+     - TopVia1, 16 cuts
+     - (715.5, 2513.3)
+   * - VSS
+     - pad connection
+     - 5.8%
+     - 15.8 mA
+     - TopMetal1, 18 um
+     - ``u_pad_east_vss1``
+
+The SRAMs' own Metal4 supply pins reach 9.4% (VSS, bin bank 1) and the pin metal inside standard
+cells 19.3%. Neither belongs to the grid, and both are still judged against the same bar.
+
+The straps and vias of the top metals are far from their limits, so the rails set the margin. The
+busiest rail sections are the few microns of Metal1 next to a TopMetal1 strap's via stack, which
+carry what half a strap pitch of rail collects. The worst lies in a row packed with the read-data
+flip-flops of bin bank 5, 3 um from the last VSS strap before the east ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Current at 1.25 times
+     - Pad
+     - Current at 1.25 times
+   * - ``u_pad_east_vdd1``
+     - 15.2 mA
+     - ``u_pad_east_vss0``
+     - 16.1 mA
+   * - ``u_pad_east_vdd0``
+     - 14.9 mA
+     - ``u_pad_east_vss1``
+     - 15.2 mA
+   * - ``u_pad_north_vdd1``
+     - 12.0 mA
+     - ``u_pad_south_vss1``
+     - 10.1 mA
+   * - ``u_pad_south_vdd1``
+     - 9.6 mA
+     - ``u_pad_north_vss1``
+     - 9.7 mA
+   * - ``u_pad_north_vdd0``
+     - 9.6 mA
+     - ``u_pad_north_vss0``
+     - 8.4 mA
+   * - ``u_pad_south_vdd0``
+     - 8.3 mA
+     - ``u_pad_south_vss0``
+     - 8.3 mA
+
+The east pads carry the most, because the north and south supply pads sit in the west half and the
+east half of the core is fed from the east side alone. The pad connection with the least margin is
+``u_pad_east_vdd1``: 15.2 mA, 6.3% of the limit in the pad's own TopMetal2 landing and 2.8% in its
+strap, which is 33.6 um wide where the other straps are 40 um. Each pad's figure is the largest
+cross-section current along its strap. The twelve add up to 69.7 mA on VDD and 67.8 mA on VSS
+against the 66 mA that the cells and macros draw at 1.25 times, a little more because some current
+passes between neighbouring pads along the pad ring's own rails.
+
+The same analysis gives the static drop, 0.27% on VDD (3.2 mV) and 0.24% on VSS (2.9 mV) at the
+workload's own power, or 0.34% and 0.31% at 1.25 times against the 2% target. The pads' own current
+and glitch power are left out of both, and the current of the pad ring's I/O supplies is not
+analysed.
 
 Hand-off views
 --------------
