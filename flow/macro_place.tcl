@@ -27,15 +27,18 @@ foreach inst [$block getInsts] {
 }
 
 # ROW HEIGHTS
-# The three bands share what the six rows leave of the core's height.
+# The three bands share what the six rows leave of the core's height. R2 and R3, and R4 and R5,
+# stand back to back with a gap, because the macros' own NWell and Metal2 reach their edges and
+# would break the kit's spacing rules (NW.b1 1.8 um, M2.b) where two macros abut.
 set row_height 191.34
-set band [expr {($core_y1 - $core_y0 - 6 * $row_height) / 3.0}]
+set row_gap 2.0
+set band [expr {($core_y1 - $core_y0 - 6 * $row_height - 2 * $row_gap) / 3.0}]
 set row_y [dict create \
   R1 $core_y0 \
   R2 [expr {$core_y0 + $row_height + $band}] \
-  R3 [expr {$core_y0 + 2 * $row_height + $band}] \
-  R4 [expr {$core_y0 + 3 * $row_height + 2 * $band}] \
-  R5 [expr {$core_y0 + 4 * $row_height + 2 * $band}] \
+  R3 [expr {$core_y0 + 2 * $row_height + $band + $row_gap}] \
+  R4 [expr {$core_y0 + 3 * $row_height + 2 * $band + $row_gap}] \
+  R5 [expr {$core_y0 + 4 * $row_height + 2 * $band + 2 * $row_gap}] \
   R6 [expr {$core_y1 - $row_height}]]
 utl::info FLW 920 [format "bands of %.1f um between the macro rows" $band]
 

@@ -258,17 +258,23 @@ def main():
         end_net = loads.get((pad_of_port[port_out], "c2p"))
         length = 0
         while net is not None and net != end_net:
-            # Repair may have put buffers between a Q and the next scan input.
-            steps, frontier = [], [net]
+            # Repair may have put buffers or inverter pairs between a Q and the next scan input.
+            steps, frontier, visited = [], [net], set()
             while frontier:
                 current = frontier.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
                 if current == end_net:
                     steps.append((None, None))
                 for inst, pin in design["nets"].get(current, []):
+                    master = components[inst][0] if inst in components else ""
                     if (pin == "SCD" and inst in flops) or (pin == "D" and inst.startswith("scan_lockup_")):
                         steps.append((inst, pin))
-                    elif pin == "A" and inst in components and components[inst][0].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                    elif pin == "A" and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                         frontier.append(loads.get((inst, "X")))
+                    elif pin == "A" and master.startswith("sg13g2_inv_"):
+                        frontier.append(loads.get((inst, "Y")))
             if steps == [(None, None)]:
                 break
             if len(steps) != 1:
