@@ -12,7 +12,6 @@ all: place
 include tools/flow.mk
 include tools/sim.mk
 include tools/netsim.mk
--include tools/finish_gds.mk
 -include tools/handoff.mk
 
 # MODEL AND CASES
@@ -33,7 +32,37 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# SEAL RING AND FILL
+# The stock finish stage copies the merged stream to 6_final.gds as it stands. The finished stream is
+# built in its own folder and copied over that, so that a later finish stage rebuilds it too.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FINISH_DIR := $(FLOW_BUILD)/finish
+
+.PHONY: finish-gds
+
+finish-gds: $(RESULTS)/6_final.gds
+
+# The kit's generator draws the ring over the whole die, from the outline in the final DEF.
+$(FINISH_DIR)/sealring.gds: $(RESULTS)/6_final.def
+	mkdir -p $(FINISH_DIR) $(FLOW_BUILD)/logs
+	set -e; outline=$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / units, ($$8 - $$4) / units, $$3 / units, $$4 / units; exit }' $<); \
+	set -- $$outline; test $$# -eq 4; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 -rd offset_x=$$3 -rd offset_y=$$4 \
+	  -rd output=$@ > $(FLOW_BUILD)/logs/6_sealring.log 2>&1
+	test -s $@
+
+$(FINISH_DIR)/6_final.gds: $(RESULTS)/6_1_merged.gds $(FINISH_DIR)/sealring.gds $(ROOT)/flow/finish_gds.py
+	klayout -b -r $(ROOT)/flow/finish_gds.py -rd in_gds=$< -rd out_gds=$@ \
+	  -rd seal_gds=$(FINISH_DIR)/sealring.gds -rd top=lauderdale_chip > $(FLOW_BUILD)/logs/6_finish_gds.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/6_finish_gds.log; exit 1)
+	cat $(FLOW_BUILD)/logs/6_finish_gds.log
+
+$(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
+	cp $< $@
 
 # SIGN-OFF
 # Every result from the sources to the finished stream, then the sign-off command and the project's
