@@ -486,11 +486,15 @@ the size of their scan twins, the cells take 0.96 mm2 and the twelve macros 1.68
 utilization gives a core of 2,172 um a side. The pad ring takes 140 um of seal ring and bond pad,
 180 um of pad and about 40 um for the core ring on each side. The margins of 359.52 um across and
 362.88 um upward put the core corner on the 0.48 um site grid and the 3.78 um row grid, which gives
-a 2,898 um die and a core of 2,178.7 by 2,169.7 um (run 004). The outline is frozen at RTL freeze.
+a 2,898 um die and a core of 2,178.7 by 2,169.7 um (run 004). The RTL was frozen at commit
+af3163f with this outline, and the final layout fills 57.8% of the core with cells and macros
+(run 011, sign-off's figure).
 
 Six macro rows of 191.34 um stand south to north, each with one macro flush with the west core
 edge and one flush with the east edge. The central spine between them is 610 um wide. The three
-logic bands share what the rows leave of the height, 340.6 um each.
+logic bands share what the rows leave of the height, 339.2 um each. R2 and R3, and R4 and R5,
+stand back to back 2 um apart, because each macro's own Metal2 and NWell reach its edge and two
+abutting macros would break the kit's spacing rules (NWell 1.8 um).
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +558,11 @@ TopMetal2 straps horizontally (6 um at 67.2 um), Metal1 follows the cell rows, a
 Metal5 straps (4 um at a 40 um pitch) over its Metal4 supply pins, tied up to TopMetal1.
 
 The workload's power is taken over the window in which the demapper iterates on a full store while
-the transform serves all four channels, which the workload run marks. Sign-off reads 63.5 mW there
-and a static drop of 0.27% on VDD (run 009), against the limit of 1.6% at the workload's own power,
-which is the 2% target at 1.25 times since a static drop is linear in the load. An estimate by hand
-before the first analysis gave about 1 mV across the mesh and 0.2 mV in the pad straps, the same
-order as the 3.2 mV read.
+the transform serves all four channels, which the workload run marks. Sign-off reads 62.7 mW there
+(15.7 mW of it in the clock network) and a static drop of 0.29% on VDD (run 011), against the limit
+of 1.6% at the workload's own power, which is the 2% target at 1.25 times since a static drop is
+linear in the load. An estimate by hand before the first analysis gave about 1 mV across the mesh
+and 0.2 mV in the pad straps, the same order as the 3.5 mV read.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -609,8 +613,8 @@ in each cross-section, and the current of a via is shared by all of its cuts. A 
 placed on the layout fails the check. So does a pad that carries no current, because the run was
 then fed elsewhere and says nothing of the pad connections.
 
-The figures come from sign-off's power and ir checks on the final layout of run 009. The workload's power is
-63.5 mW at the typical corner (1.2 V, 25 C) in the window in which the demapper iterates on a full
+The figures come from sign-off's power and ir checks on the final layout of run 011. The workload's
+power is 62.7 mW at the typical corner (1.2 V, 25 C) in the window in which the demapper iterates on a full
 store, and the grid is fed at the bond pads of the six VDD and six VSS core pads.
 
 .. list-table::
@@ -624,48 +628,48 @@ store, and the grid is fed at the bond pads of the six VDD and six VSS core pads
      - Place (um)
    * - VDD
      - wire
-     - 11.0%
-     - 0.048 mA
+     - 18.4%
+     - 0.081 mA
      - Metal1 rail, 0.44 um
-     - (1554.8, 1304.1)
+     - (2487.4, 873.2)
    * - VDD
      - via
-     - 3.8%
-     - 0.85 mA
+     - 3.7%
+     - 0.83 mA
      - TopVia1, 16 cuts
-     - (2496.3, 926.8)
+     - (2496.3, 925.4)
    * - VDD
      - pad connection
-     - 6.3%
-     - 15.2 mA
+     - 6.2%
+     - 15.0 mA
      - TopMetal2, 15 um
      - ``u_pad_east_vdd1``
    * - VSS
      - wire
-     - 17.9%
-     - 0.079 mA
+     - 14.2%
+     - 0.063 mA
      - Metal1 rail, 0.44 um
-     - (2526.8, 2018.5)
+     - (1657.9, 733.3)
    * - VSS
      - via
-     - 3.8%
-     - 0.84 mA
+     - 3.7%
+     - 0.83 mA
      - TopVia1, 16 cuts
      - (715.5, 2513.3)
    * - VSS
      - pad connection
      - 5.8%
-     - 15.8 mA
+     - 15.6 mA
      - TopMetal1, 18 um
      - ``u_pad_east_vss1``
 
-The SRAMs' own Metal4 supply pins reach 9.4% (VSS, bin bank 1) and the pin metal inside standard
-cells 19.3%. Neither belongs to the grid, and both are still judged against the same bar.
+The SRAMs' own Metal4 supply pins reach 9.4% (VSS) and the pin metal inside standard cells
+22.3%. Neither belongs to the grid, and both are still judged against the same bar.
 
 The straps and vias of the top metals are far from their limits, so the rails set the margin. The
 busiest rail sections are the few microns of Metal1 next to a TopMetal1 strap's via stack, which
-carry what half a strap pitch of rail collects. The worst lies in a row packed with the read-data
-flip-flops of bin bank 5, 3 um from the last VSS strap before the east ring.
+carry what half a strap pitch of rail collects. The worst lies on a VDD rail near the east ring,
+at (2487.4, 873.2) um.
 
 .. list-table::
    :header-rows: 1
@@ -675,40 +679,40 @@ flip-flops of bin bank 5, 3 um from the last VSS strap before the east ring.
      - Pad
      - Current at 1.25 times
    * - ``u_pad_east_vdd1``
-     - 15.2 mA
+     - 15.0 mA
      - ``u_pad_east_vss0``
-     - 16.1 mA
+     - 15.8 mA
    * - ``u_pad_east_vdd0``
-     - 14.9 mA
+     - 14.7 mA
      - ``u_pad_east_vss1``
-     - 15.2 mA
+     - 15.1 mA
    * - ``u_pad_north_vdd1``
-     - 12.0 mA
+     - 11.9 mA
      - ``u_pad_south_vss1``
-     - 10.1 mA
-   * - ``u_pad_south_vdd1``
-     - 9.6 mA
-     - ``u_pad_north_vss1``
-     - 9.7 mA
+     - 9.9 mA
    * - ``u_pad_north_vdd0``
+     - 9.5 mA
+     - ``u_pad_north_vss1``
      - 9.6 mA
+   * - ``u_pad_south_vdd1``
+     - 9.4 mA
      - ``u_pad_north_vss0``
-     - 8.4 mA
+     - 8.2 mA
    * - ``u_pad_south_vdd0``
-     - 8.3 mA
+     - 8.1 mA
      - ``u_pad_south_vss0``
-     - 8.3 mA
+     - 8.2 mA
 
 The east pads carry the most, because the north and south supply pads sit in the west half and the
 east half of the core is fed from the east side alone. The pad connection with the least margin is
-``u_pad_east_vdd1``: 15.2 mA, 6.3% of the limit in the pad's own TopMetal2 landing and 2.8% in its
-strap, which is 33.6 um wide where the other straps are 40 um. Each pad's figure is the largest
-cross-section current along its strap. The twelve add up to 69.7 mA on VDD and 67.8 mA on VSS
-against the 66 mA that the cells and macros draw at 1.25 times, a little more because some current
+``u_pad_east_vdd1``: 15.0 mA, 6.2% of the limit in the pad's own TopMetal2 landing. Its strap is
+33.6 um wide where the other straps are 40 um. Each pad's figure is the largest
+cross-section current along its strap. The twelve add up to 68.6 mA on VDD and 66.7 mA on VSS
+against the 65 mA that the cells and macros draw at 1.25 times, a little more because some current
 passes between neighbouring pads along the pad ring's own rails.
 
-The same analysis gives the static drop, 0.27% on VDD (3.2 mV) and 0.24% on VSS (2.9 mV) at the
-workload's own power, or 0.34% and 0.31% at 1.25 times against the 2% target. The pads' own current
+The same analysis gives the static drop, 0.29% on VDD (3.5 mV) and 0.25% on VSS (3.0 mV) at the
+workload's own power, or 0.36% and 0.31% at 1.25 times against the 2% target. The pads' own current
 and glitch power are left out of both, and the current of the pad ring's I/O supplies is not
 analysed.
 

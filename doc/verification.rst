@@ -53,8 +53,8 @@ Bench runs
 
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
-words. The workload keeps its real rate. The twelve runs took 56 s in the last sign-off run, on a
-loaded machine, which is still above the 40 s aim.
+words. The workload keeps its real rate. The twelve runs took 49 s in the whole sign-off run of
+run 010, which is still above the 40 s aim.
 
 Separate simulations: the four-state check of the RTL (``make xcheck``), and the scan-shift and
 self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``).
@@ -63,8 +63,7 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs, with the instances of
-a module counted as one. The last measurement (``signoff run`` with ``--only
-design,bench,coverage``, output folder ``build/cov/so4``) gave:
+a module counted as one. The whole sign-off run of run 010 gave:
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +161,43 @@ which meets both bars exactly. No test at the pins can tell these survivors from
    * - timeout in IDLE
      - a disabled channel's expired timer changes no state and no count
 
-Not yet run: the gate-level runs of the bench, which need the final netlist.
+Gate-level runs
+---------------
+
+Sign-off runs the twelve bench runs on the synthesized and the final netlist, each from three
+random start states and from all ones. All of them passed in the whole sign-off runs of runs 009
+and 010. The scan-shift and self-test simulations pass on the final netlist too
+(``make final-scan-sim``, ``make final-bist-sim``).
+
+Own checks on bad inputs
+------------------------
+
+Each check that the project writes was run once on an input made to break it, and failed. The
+scan-shift and self-test simulations are covered in the record of the netlist simulations, section
+Bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - four-state check (``make xcheck``)
+     - a copy of the RTL whose ``irq`` pad takes an unknown value
+     - ``irq x, bist_done 0, bist_fail 0 after reset``, ``XCHECK FAIL``
+   * - clock report (``make final-clocks``)
+     - the final DEF with the prior memory's ``A_CLK`` cut from its net
+     - ``FLW-0982 no clock arrival at u_core.u_prior_mem.u_macro/A_CLK or its read registers``
+   * - floorplan and scan targets (``make final-floorplan``)
+     - the final DEF of run 011, where repair had put inverter pairs on six scan paths, before the
+       chain tracer followed them
+     - ``chain 0 breaks at net u_core.u_packet_decoder.u_block_decoder.score[14][2]``
+   * - electromigration (``make em-check``)
+     - a copy of the current table with one VDD current raised eightfold, and the real table with
+       a limit of 15%
+     - ``EM CHECK FAIL: VDD wire at 88.2% of its limit``; a missing folder, an unknown layer or an
+       unreadable row stops it with exit 2
+   * - finished stream (``make finish-gds``)
+     - a stream with two top cells, and a seal ring drawn for another die
+     - each stops the script with an error
+

@@ -7,3 +7,6 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 006,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,-0.029,0.0991,2,205,1024744,57.7,signal nets route clean; all 205 markers on grid vias; shift hold -0.029 ns at a sample port; router extraction loads port nets with 1.62 pF
 007,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,0.026,0.0991,3,205,1024397,57.7,test clock mux inputs moved up the core tree; every mode meets setup and hold; clk_core skew 0.305 ns slow from the mux wires; all 205 markers on grid vias
 008,RTL ab8dcdc (52291 cells),detailed route,0.000,0.000,0.048,0.0991,1,0,,,pad strap vias split around the grid's own; nested TopVia1 removed; test clock muxes fed through buffers; clk_core skew 0.095 ns slow; flow constraints miss -1.488 ns at two lockup latches
+009,RTL ab8dcdc (52291 cells),whole sign-off (no fill),0.000,0.000,0.060,0.0991,1,98,1056600,57.9,first whole sign-off run: crossings unlisted and rst_n merged into the synchronized resets; port budgets counted from the tree; port pins on TopMetal2; spi_miso pad load 10.25 pF; density rules without fill
+010,RTL af3163f (52206 cells),whole sign-off,0.000,0.000,0.079,0.0991,3,0,1047424,57.7,every check passes but the two listed items (port pins on TopMetal2 and the spi_miso pad load); abutting SRAM rows leave spacing markers inside the black boxes
+011,RTL af3163f (52206 cells),whole sign-off,0.000,0.000,0.068,0.0990,12,0,1053462,57.8,SRAM rows 2 um apart; SIGNOFF OPEN with 27 checks passed and the two listed items open; recorded in runs/signoff.csv
