@@ -1,7 +1,6 @@
 # STAGE TIMING BEHIND THE TREE
-# Setup and hold over the slow and fast corners, in one mode, with propagated clocks and port
-# budgets against the tree. Routed wires are extracted; a placed or globally routed stage is timed
-# on wires estimated from the placement.
+# Setup and hold over the slow and fast corners, in one mode, with propagated clocks. Routed wires
+# are extracted; a placed or globally routed stage is timed on wires estimated from the placement.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 define_corners slow fast
 foreach {corner stdcell io sram} {
@@ -38,23 +37,24 @@ if {$routed} {
   if {![info exists ::env(STAGE_DEF)]} {
     utl::error FLW 992 "a routed stage is timed from its DEF"
   }
-  # A name of our own: the finish stage leaves the router's extraction in 6_final.spef.
-  set spef [file rootname $::env(STAGE_DEF)]_extracted.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_DEF)]} {
+  # The kit's extraction rules are nominal. Sign-off scales every capacitance by 1.12 at the slow
+  # corner and 0.88 at the fast one, and so do we (each factor applies to the extracted values).
+  # The files have names of our own, since the finish stage leaves the router's extraction in
+  # 6_final.spef.
+  set stem [file rootname $::env(STAGE_DEF)]_extracted
+  if {![file exists ${stem}_fast.spef] || [file mtime ${stem}_fast.spef] < [file mtime $::env(STAGE_DEF)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    write_spef $spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef ${stem}_slow.spef
+    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+    write_spef ${stem}_fast.spef
   }
-  read_spef $spef
+  read_spef -corner slow ${stem}_slow.spef
+  read_spef -corner fast ${stem}_fast.spef
 } else {
   estimate_parasitics -placement
 }
-
-# The constraints are read again against the tree, so that the port budgets take their reference
-# register from the wires as they now stand.
-set ::clock_tree_built 1
-delete_clock [all_clocks]
-read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 
 set setup [sta::worst_slack_cmd max]

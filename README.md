@@ -119,7 +119,7 @@ It runs the model's self-tests, checks that the committed cases equal the genera
 runs the four-state check and `signoff run --only lock,design,bench,coverage,mutants`,
 synthesizes and places the chip, proves the placed netlist equal to the RTL, runs sign-off's early
 constraint checks on the placed DEF, holds the placement to the floorplan and scan targets, and
-simulates scan shift and the memory self-test on the placed netlist. It takes about 16
+simulates scan shift and the memory self-test on the placed netlist. It takes about 11
 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
