@@ -51,7 +51,7 @@ a failing test. The outline is fixed with it: a die of 2,898 um square and a cor
 | Bench | twelve runs, under 40 s | all pass on RTL and on both netlists; 49 to 78 s (listed) | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | sign-off mutants |
-| Equivalence | final netlist equal to the RTL | proved (sign-off equiv and rtl; `make final-equivalence`) | sign-off, eqcheck |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv proved; its rtl check proved all but 86 of 30,184 points of the complex multiplier, which rest on random runs; the equivalence checker proves the final netlist equal to the RTL | sign-off equiv and rtl, `make final-equivalence` |
 | Crossings | every crossing has a scheme | 18 of 18 items | sign-off crossings |
 
 Sign-off's report lines for the open items and the verdict:
