@@ -79,3 +79,8 @@ equivalence with the RTL (EQUIVALENT), the clock report (clk_core skew 0.066 ns 
 2.39 ns at the slow corner, every SRAM clocked at least 0.33 ns ahead of its read registers), the
 floorplan and scan targets (57.8%, after the chain tracer learned the inverter pairs), the
 electromigration check and the hand-off views.
+
+``make signoff`` was then run once from a clean clone of commit b1200ff, with six flow threads. It
+rebuilt everything from synthesis to the finished stream, ran the whole sign-off run (SIGNOFF OPEN
+on the same two items, and the record check found all 21 recorded figures within 2% of
+runs/signoff.csv), the own checks and the hand-off views, and took 63 minutes.

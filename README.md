@@ -125,7 +125,11 @@ minutes.
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
 hand-off views (`make handoff`: GDS, abstract LEF, netlists, SPEF and Liberty at each corner, and
-the constraints), in a little over an hour on 15 cores (run 011). Other targets: `make place`, `make cts`,
+the constraints). From a clean clone of commit b1200ff it took 63 minutes with six flow threads,
+ended SIGNOFF OPEN on the same two items as run 011 with every recorded figure within 2%, and all
+its own checks passed.
+
+Other targets: `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make finish-gds`, `make bench`, `make xcheck`.
 
 Build results go to `build/`, which may be a link to a cache folder.
