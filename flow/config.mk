@@ -9,25 +9,25 @@ export PLATFORM = ihp-sg13g2
 export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # LIBRARIES AND CORNERS
-# Setup is repaired at the slow corner and hold at the fast one. The SRAMs' fast view is the
-# kit's -55 C one, the nearest to the cells' -40 C.
+# Setup is repaired at the slow corner and hold at the fast one, on the views of flow/views.mk.
+include $(PROJECT_ROOT)/flow/views.mk
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-                         $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
-export ADDITIONAL_GDS = $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
-                        $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
-export ADDITIONAL_SLOW_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-                              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-                             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+export SLOW_LIB_FILES = $(VIEW_LIBS_SLOW)
+export TYP_LIB_FILES = $(VIEW_LIBS_TYP)
+export FAST_LIB_FILES = $(VIEW_LIBS_FAST)
+export LIB_FILES = $(VIEW_LIBS_TYP)
+export TECH_LEF = $(VIEW_TECH_LEF)
+export SC_LEF = $(VIEW_STDCELL_LEF)
+export ADDITIONAL_LEFS = $(foreach sram,$(VIEW_SRAMS),$(VIEW_KIT)/sg13g2_sram/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(VIEW_SRAM_GDS)
 
 # SYNTHESIS CHECK
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 
 # FLOORPLAN
-# The outline is derived from the synthesized area unless DIE_AREA and CORE_AREA are given.
+# The outline was derived from the synthesized area at the RTL freeze (outline.tcl) and is kept.
+export DIE_AREA = 0 0 2898 2898
+export CORE_AREA = 359.52 362.88 2538.48 2535.12
 export CORE_UTILIZATION_TARGET = 56
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl

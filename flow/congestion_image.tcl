@@ -3,13 +3,8 @@
 # with the same tracks, layers and adjustments. Any error ends the session, which the GUI would
 # otherwise keep open.
 if {[catch {
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+  source flow/views.tcl
+  read_view_lefs
   read_def $::env(DEF)
   source flow/pre_global_route.tcl
   set_thread_count 4

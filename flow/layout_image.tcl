@@ -13,14 +13,8 @@ proc mark_generated {path text} {
 # Any error ends the session, which the GUI would otherwise keep open. The GUI exits with status 0
 # even then, so the make rule checks that both pictures were written.
 if {[catch {
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  # The DEF's vias come from the platform's via rules, which only its own technology LEF holds.
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+  source flow/views.tcl
+  read_view_lefs
   read_def $::env(DEF)
 
   set block [ord::get_db_block]

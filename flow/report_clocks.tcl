@@ -3,30 +3,15 @@
 # the slow and fast corners, and each SRAM's clock against its read-data registers. A time is the
 # midpoint of early and late arrival, as the port budgets take it. The sign-off figures count
 # registers only, so the SRAM lines are the check that no macro is clocked after its read flops.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The standard cells' Liberty is the layout platform's copy, which placement, repair and sign-off
-# read too. The kit's newer revision gives wider pin capacitance ranges, with which our reports read
-# hold 77 ps worse than sign-off at the SRAM inputs.
+source flow/views.tcl
 define_corners slow fast
-foreach {corner stdcell io sram} {
-  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
-  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
-} {
-  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell.lib
-  read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
-  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib
-  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib
-}
+read_view_libraries slow slow
+read_view_libraries fast fast
 # The routed stages are read from DEF by OpenROAD, whose extraction, like the sign-off one, leaves
 # the pad pins' metal to their Liberty capacitance. The router's own extraction counts it again as
 # 1.6 pF of wire on every port net.
 if {[info exists ::env(STAGE_DEF)]} {
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+  read_view_lefs
   read_def $::env(STAGE_DEF)
 } else {
   read_db $::env(STAGE_DB)
@@ -45,7 +30,7 @@ if {$routed} {
   if {![info exists ::env(STAGE_DEF)]} {
     utl::error FLW 992 "a routed stage is timed from its DEF"
   }
-  # A name of our own: the finish stage leaves the router's extraction in 6_final.spef.
+  # Named after the DEF, since the finish stage leaves the router's extraction in 6_final.spef.
   set spef [file rootname $::env(STAGE_DEF)]_extracted.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_DEF)]} {
     define_process_corner -ext_model_index 0 X

@@ -3,17 +3,9 @@
 # registers. This report gives, at the slow corner on the final extraction, the worst setup slack of
 # each capturing clock between edge-triggered registers, from the SRAMs' read clocks to registers,
 # and from registers into the SRAMs, in one mode.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+source flow/views.tcl
+read_view_libraries slow
+read_view_lefs
 read_def $::env(STAGE_DEF)
 
 set spef [file rootname $::env(STAGE_DEF)]_extracted_slow.spef

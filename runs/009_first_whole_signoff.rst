@@ -7,7 +7,7 @@ ring or fill. The whole sign-off run on that layout took 46 minutes. Before it c
 at all, the configuration had to name the pad ring: the kit's pad cells, corners and fillers and the
 flow platform's bond pad are not among the views that sign-off loads for the kit, so each is now a
 macro with the LEF and GDS that the layout was made with, the kit's Liberty per corner and a
-behavioural model of ours (``views/``).
+behavioural model in the repository (``views/``).
 
 These checks passed, some failing only on a pending row that nothing failed under any more: bench,
 gatesim, equiv, rtl, structure, placement, macros, grid, antenna, lvs, corners, parasitics, slack,

@@ -132,8 +132,8 @@ name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
-# The bond pad has no views of timing or function in the kit, so it gets our own: one input pin
-# with no capacitance and no arcs.
+# The bond pad has no views of timing or function in the kit, so the project supplies
+# them: one input pin with no capacitance and no arcs.
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
