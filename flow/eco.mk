@@ -7,3 +7,9 @@ ECO_SETUP_ROOM := 1.0
 ECO_HOLD_CELL := sg13g2_dlygate4sd1_1
 ECO_MODES := func shift bist
 ECO_CORNERS := slow fast
+
+# Each round is timed on the extraction of the one before it, since a new cell's net can come out
+# longer than its estimate. The stage fails when an input is still under the margin after the last
+# round, unless it is listed below with the reason why no delay cell can bring it there.
+ECO_ROUNDS := 3
+ECO_HOLD_LISTED :=

@@ -1,29 +1,15 @@
 # SRAM INPUT HOLD
-# Hold and setup slack at every SRAM input in one sign-off mode at one corner, on the routed DEF and
-# the stage report's extraction. The hold ECO buffers the inputs whose hold slack lies under its
-# margin in any mode at either corner. One corner is loaded per session, as sign-off times them.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Hold and setup slack at every SRAM input in one sign-off mode at one corner, on a routed DEF and
+# its scaled extraction. One corner is loaded per session, as sign-off times them.
+source flow/views.tcl
 set corner $::env(CORNER)
-set views [dict get {
-  slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
-  fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
-} $corner]
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $views sram].lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_[dict get $views sram].lib
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+read_view_libraries $corner
+read_view_lefs
 read_def $::env(STAGE_DEF)
 
-# The stage report of the same DEF wrote the scaled extraction.
 set spef [file rootname $::env(STAGE_DEF)]_extracted_$corner.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(STAGE_DEF)]} {
-  utl::error FLW 971 "no extraction of [file tail $::env(STAGE_DEF)] at the $corner corner: run its stage report first"
+  utl::error FLW 971 "no extraction of [file tail $::env(STAGE_DEF)] at the $corner corner: extract it first"
 }
 read_spef $spef
 
