@@ -255,7 +255,7 @@ def read_def(path, macros, cuts):
             size = macros[master]["size"]
             outlines.add(place((0, 0, *size), size, origin, orientation), name)
     standard = {"cells": cells, "macros": macros, "outlines": outlines, "joined": joined}
-    return wires, placed, vias, pads, classes, standard
+    return wires, placed, vias, pads, classes, standard, units
 
 
 def place(box, size, origin, orientation):
@@ -418,6 +418,51 @@ def read_currents(path, layers, scale):
     return rows
 
 
+# SOLVER SOURCES AND LOAD
+def solver_feed(folder, net, units):
+    """Source boxes (um), load power (W) and supply voltage of one net, from the solver's script in the
+    ir folder, with the power held to the total in the solver's log."""
+    script, log = folder / f"{net}.tcl", folder / f"{net}.log"
+    for path in (script, log):
+        if not path.is_file():
+            raise CheckError(f"no {path.name} in {folder}")
+    text = script.read_text()
+    volts = re.search(r'^set ::so::volts "([^"]+)"$', text, re.M)
+    watts = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
+    sources = re.search(r"^set ::so::sources \[list (.*)\]$", text, re.M)
+    if not (volts and watts and sources):
+        raise CheckError(f"{script}: no supply voltage, instance powers or sources")
+    powers = re.findall(r'"[^"]*" "([^"]*)"', watts.group(1))
+    boxes = [(layer, tuple(float(value) / units for value in corners)) for layer, *corners in
+             re.findall(r'\[list "(\S+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', sources.group(1))]
+    if not powers or not boxes or float(volts.group(1)) <= 0:
+        raise CheckError(f"{script}: no instance powers, no sources or no supply voltage")
+    power = sum(map(float, powers))
+    if power <= 0:
+        raise CheckError(f"{script}: the instance powers add up to {power:g} W")
+
+    # The log prints the total to three digits, so it must agree to half of its last digit.
+    total = re.search(r"^Total power\s*:\s*(\d\.(\d+))e([-+]\d+) W", log.read_text(), re.M)
+    if not total:
+        raise CheckError(f"{log}: no total power")
+    logged = float(total.group(1)) * 10 ** int(total.group(3))
+    if abs(power - logged) > 0.5 * 10 ** (int(total.group(3)) - len(total.group(2))) * 1.001:
+        raise CheckError(f"{net}: the instance powers add up to {power:.4g} W, and the solver's log gives "
+                         f"{total.group(0).split(':')[1].strip()}")
+    return boxes, power, float(volts.group(1))
+
+
+def feed_currents(rows, sources):
+    """Current that leaves each source box: the rows with one node inside it and the other outside."""
+    currents = [[0.0, 0] for source in sources]
+    for first, x0, y0, second, x1, y1, current in rows:
+        for number, (layer, box) in enumerate(sources):
+            if inside(x0, y0, box, 0.0) != inside(x1, y1, box, 0.0):
+                currents[number][0] += current
+                currents[number][1] += 1
+    return currents
+
+
 # ELEMENTS
 class Net:
     """The supply wiring of one net, indexed for the current table's nodes."""
@@ -434,10 +479,13 @@ class Net:
         self.ring = ring
         self.pads = pads
         feeds = []
+        macro_pins = defaultdict(Index)
         for layer, box, shape in wires:
             kind = "wire"
             if shape.startswith("PIN"):
                 kind = "macro pin" if classes[shape.split()[1].split("/")[0]].startswith("BLOCK") else "pad"
+                if kind == "macro pin":
+                    macro_pins[layer].add(box, shape.split()[1])
             elif shape != "RING" and not contains(self.ring, box):
                 kind = "pad"
                 feeds.append(box)
@@ -447,9 +495,14 @@ class Net:
             for metal, box in definition["outline"].items():
                 moved = (x + box[0], y + box[1], x + box[2], y + box[3])
                 if metal == definition["cut"]:
-                    kind = "pad" if any(inside(x, y, feed, 0.0) for feed in feeds) else "via"
+                    kind, pin = "via", ""
+                    landing = [name for pin_box, name in macro_pins[definition["metals"][0]].at(x, y)]
+                    if any(inside(x, y, feed, 0.0) for feed in feeds):
+                        kind = "pad"
+                    elif landing:
+                        kind, pin = "macro via", landing[0]
                     self.vias[definition["metals"]].add(moved, number)
-                    self.cuts.append((definition["cut"], definition["cuts"], kind, x, y, moved))
+                    self.cuts.append((definition["cut"], definition["cuts"], kind, x, y, moved, pin))
                 else:
                     self.boxes[metal].add(moved, (metal, moved, "wire", "VIA " + via))
         self.feeds = feeds
@@ -521,7 +574,8 @@ def contains(outer, box):
 
 
 def judge_net(net, rows, layers, cuts):
-    """Worst share of the limit for each kind of element, and the current of each pad connection."""
+    """Worst share of the limit for each kind of element, the largest section current and share of each
+    pad strap, and the vias on the macros' supply pins by pin."""
     worst = {}
     runs = defaultdict(list)
     groups = {}
@@ -533,7 +587,12 @@ def judge_net(net, rows, layers, cuts):
         return number
 
     # SEGMENTS AND VIA CONNECTIONS
-    feeds = {box: 0.0 for box in net.feeds}
+    feeds = {box: [0.0, 0.0] for box in net.feeds}
+
+    def section(box, current, share):
+        if box in feeds:
+            feeds[box] = [max(feeds[box][0], current), max(feeds[box][1], share)]
+
     joined = []
     for first, x0, y0, second, x1, y1, current in rows:
         start, end = (x0, y0), (x1, y1)
@@ -550,8 +609,7 @@ def judge_net(net, rows, layers, cuts):
                 width = wire_width(item[1], start, end)
                 record(worst, item[2], current / (width * layers[first]["limit"]), current, first,
                        f"{width:g} um", midpoint(start, end), net)
-                if item[1] in feeds:
-                    feeds[item[1]] = max(feeds[item[1]], current)
+                section(item[1], current, current / (width * layers[first]["limit"]))
             continue
         pair = (first, second) if (first, second) in cuts else (second, first)
         if pair not in cuts:
@@ -578,15 +636,30 @@ def judge_net(net, rows, layers, cuts):
     members = defaultdict(list)
     for number in list(groups):
         members[root(number)].append(net.cuts[number])
+    landings = {}
+    for cut, count, kind, x, y, box, pin in net.cuts:
+        if kind == "macro via":
+            entry = landings.setdefault(pin.rpartition("/")[2], {"layer": cut, "placed": 0, "vias": 0, "cuts": 0,
+                                                            "worst": None})
+            entry["placed"] += 1
     for group, current in through.items():
         parts = members[group]
         if layers[parts[0][0]]["limit"] is None:
             raise CheckError(f"{parts[0][0]} has no DCCURRENTDENSITY in the technology LEF")
         count = sum(part[1] for part in parts)
-        kind = "pad" if any(part[2] == "pad" for part in parts) else "via"
+        kinds = {part[2] for part in parts}
+        kind = "pad" if "pad" in kinds else "macro via" if "macro via" in kinds else "via"
         place = max(parts, key=lambda part: part[1])[3:5]
-        record(worst, kind, current / count / layers[parts[0][0]]["limit"], current, parts[0][0],
-               f"{count} cuts", place, net)
+        share = current / count / layers[parts[0][0]]["limit"]
+        record(worst, kind, share, current, parts[0][0], f"{count} cuts", place, net)
+        if kind == "macro via":
+            pin = next(part[6] for part in parts if part[2] == "macro via")
+            entry = landings[pin.rpartition("/")[2]]
+            entry["vias"] += sum(part[2] == "macro via" for part in parts)
+            entry["cuts"] += count
+            if entry["worst"] is None or share > entry["worst"]["share"]:
+                entry["worst"] = {"share": share, "current": current, "cuts": count, "place": place,
+                                  "instance": pin.rpartition("/")[0]}
 
     # WIRES
     # Segments that run side by side along one wire share its width, so their currents add in each
@@ -609,9 +682,8 @@ def judge_net(net, rows, layers, cuts):
             place = (middle, (box[1] + box[3]) / 2) if axis == 0 else ((box[0] + box[2]) / 2, middle)
             record(worst, entries[0][3][2], total / (width * layers[layer]["limit"]), total, layer,
                    f"{width:g} um", place, net)
-            if box in feeds:
-                feeds[box] = max(feeds[box], total)
-    return worst, feeds, len(rows), len(through)
+            section(box, total, total / (width * layers[layer]["limit"]))
+    return worst, feeds, landings, len(rows), len(through)
 
 
 def long_axis(box):
@@ -619,10 +691,14 @@ def long_axis(box):
 
 
 def record(worst, kind, share, current, layer, size, place, net):
-    worst["largest"] = max(worst.get("largest", 0.0), current)
+    entry = {"share": share, "current": current, "layer": layer, "size": size, "place": place, "pad": ""}
+    if kind == "pad":
+        entry["pad"] = nearest_pad(net.pads, place)
+        connections = worst.setdefault("connections", {})
+        if entry["pad"] not in connections or share > connections[entry["pad"]]["share"]:
+            connections[entry["pad"]] = entry
     if kind not in worst or share > worst[kind]["share"]:
-        worst[kind] = {"share": share, "current": current, "layer": layer, "size": size, "place": place,
-                       "pad": nearest_pad(net.pads, place) if kind == "pad" else ""}
+        worst[kind] = entry
 
 
 def midpoint(start, end):
@@ -674,9 +750,11 @@ def main():
                         help="temperature of the LEF's DC limits, in C")
     parser.add_argument("--temperature", type=float, default=TARGET_TEMPERATURE,
                         help="temperature to which the limits are derated, in C")
+    parser.add_argument("--balance", type=float, default=0.1,
+                        help="largest difference between a net's pad currents and its load, in percent")
     args = parser.parse_args()
-    if args.scale <= 0 or not 0 < args.limit <= 100:
-        parser.error("the scale must be positive and the limit a share between 0 and 100%")
+    if args.scale <= 0 or not 0 < args.limit <= 100 or args.balance <= 0:
+        parser.error("the scale and balance must be positive and the limit a share between 0 and 100%")
     # A cooler target would raise the limits above the kit's own figures, which nothing qualifies.
     if args.temperature < args.reference_temperature:
         parser.error("the temperature must not be below the reference temperature")
@@ -694,7 +772,7 @@ def main():
             raise CheckError(f"the run analysed {', '.join(missing)} but left no current table for it")
         layers, cuts, macros = read_lef(args.lef)
         derate(layers, args.reference_temperature, args.temperature)
-        wires, placed, vias, pads, classes, standard = read_def(layout, macros, cuts)
+        wires, placed, vias, pads, classes, standard, units = read_def(layout, macros, cuts)
         # Straps of every net run out to the outer ring, so only wiring beyond all rings leads to a pad.
         rings = [box for boxes in wires.values() for layer, box, shape in boxes if shape == "RING"]
         if not rings:
@@ -703,11 +781,13 @@ def main():
                      ((min, 0), (min, 1), (max, 2), (max, 3)))
 
         # judging each net
-        results = {}
+        results, supplies = {}, {}
         for net, table in zip(nets, tables):
             wiring = Net(net, wires.get(net, []), placed.get(net, []), vias, pads, classes, ring, standard)
             rows = read_currents(table, layers, args.scale)
             results[net] = judge_net(wiring, rows, layers, cuts)
+            sources, power, volts = solver_feed(args.ir, net, units)
+            supplies[net] = (sources, feed_currents(rows, sources), power, volts)
     except CheckError as error:
         print(f"EM CHECK ERROR: {error}")
         return 2
@@ -732,8 +812,8 @@ def main():
     print(f"{'net':<6} {'element':<10} {'share':>7} {f'of {args.limit:g}%':>7} {'LEF':>7} {'current':>10}  "
           f"{'layer':<10} {'size':<10} place")
     failures = []
-    for net, (worst, feeds, count, groups) in results.items():
-        for kind in ("wire", "via", "pad", "macro pin", "cell pin"):
+    for net, (worst, feeds, landings, count, groups) in results.items():
+        for kind in ("wire", "via", "pad", "macro via", "macro pin", "cell pin"):
             if kind not in worst:
                 if kind in ("wire", "via", "pad"):
                     failures.append(f"{net} has no {kind} in its current table")
@@ -747,26 +827,72 @@ def main():
             if share >= args.limit:
                 failures.append(f"{net} {kind} at {share:.1f}% of its limit at {args.temperature:g} C")
     print()
-    for net, (worst, feeds, count, groups) in results.items():
+    for net, (worst, feeds, landings, count, groups) in results.items():
         print(f"{net}: {count} resistors of the current table found on the net's wires, pins and {groups} vias")
-    # pad connections
-    print(f"\nPad connections (current at {args.scale:g} times the load)")
-    for net, (worst, feeds, count, groups) in results.items():
-        if not feeds:
+
+    # core supply pads
+    print(f"\nCore supply pads at {args.scale:g} times the load. A pad's current is the current that leaves its "
+          "bond pad, where the solver\nfeeds the net. The strap's largest cross-section current also counts ring "
+          "current and is not the pad's\nown. The share is the worst element of the pad's connection (bond pad, "
+          f"pad cell pins, strap and vias)\nagainst the limit at {args.temperature:g} C.")
+    print(f"{'net':<6} {'pad':<22} {'current':>10} {'rows':>5} {'strap max':>10} {'share':>7}  "
+          f"{'layer':<10} size")
+    for net, (worst, feeds, landings, count, groups) in results.items():
+        sources, currents, power, volts = supplies[net]
+        straps = {}
+        for box, (current, share) in feeds.items():
+            name = nearest_pad(pads, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            straps[name] = max(straps.get(name, (0.0, 0.0)), (current, share))
+        fed = {}
+        for (layer, box), (current, number) in zip(sources, currents):
+            name = nearest_pad(pads, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            if name in fed:
+                failures.append(f"{net}: {name} is the nearest pad of two of the solver's sources")
+            fed[name] = (current, number)
+        if not fed:
             failures.append(f"{net} has no pad connection")
             continue
-        mean = sum(feeds.values()) / len(feeds)
-        # A net fed only at its pads carries nowhere more than its pads bring in, and each pad brings in
-        # some of it. Otherwise the run was fed elsewhere and says nothing of the pad connections.
-        if sum(feeds.values()) < 0.99 * worst.get("largest", 0.0):
-            failures.append(f"{net}: its pads bring in {sum(feeds.values()):.3f} mA, less than the "
-                            f"{worst['largest']:.3f} mA of its busiest element, so the run was fed elsewhere too")
-        for box, current in sorted(feeds.items(), key=lambda entry: -entry[1]):
-            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-            print(f"{net:<6} {nearest_pad(pads, centre):<22} {current:7.3f} mA")
+        if unfed := sorted(set(straps) - set(fed)):
+            failures.append(f"{net}: the solver has no source at {', '.join(unfed)}, whose strap joins the grid")
+        if bare := sorted(set(fed) - set(straps)):
+            failures.append(f"{net}: the solver feeds the net at {', '.join(bare)}, which has no strap")
+        mean = sum(current for current, number in fed.values()) / len(fed)
+        for name, (current, number) in sorted(fed.items(), key=lambda entry: -entry[1][0]):
+            strap = straps.get(name, (0.0, 0.0))[0]
+            connection = worst.get("connections", {}).get(name, {"share": 0.0, "layer": "", "size": ""})
+            print(f"{net:<6} {name:<22} {current:7.3f} mA {number:5d} {strap:7.3f} mA "
+                  f"{100 * connection['share']:6.1f}%  {connection['layer']:<10} {connection['size']}")
             if current <= 0.01 * mean:
-                failures.append(f"{net}: {nearest_pad(pads, centre)} carries no current, so the run was not fed "
-                                "at that pad")
+                failures.append(f"{net}: {name} brings in no current, so the run was not fed at that pad")
+
+        # Every load current of the net enters through the sources, so the pads must add up to it.
+        load = power / volts * 1e3 * args.scale
+        total = sum(current for current, number in fed.values())
+        difference = 100 * (total - load) / load
+        print(f"{net:<6} {f'{len(fed)} pads':<22} {total:7.3f} mA, against the load's {load:.3f} mA "
+              f"({1e3 * power:.3f} mW at {volts:g} V, times {args.scale:g}): {difference:+.3f}%, "
+              f"tolerance {args.balance:g}%")
+        if abs(difference) > args.balance:
+            failures.append(f"{net}: its pads bring in {total:.3f} mA against a load of {load:.3f} mA "
+                            f"({difference:+.2f}%, beyond {args.balance:g}%)")
+
+    # vias on the macros' supply pins
+    print(f"\nVias from the grid onto the macros' supply pins, at {args.scale:g} times the load, against the "
+          f"limit at {args.temperature:g} C")
+    print(f"{'net':<6} {'pin':<10} {'layer':<8} {'vias':>5} {'cuts':>6} {'worst via':>10} "
+          f"{'mA per cut':>10} {'share':>7}  place")
+    for net, (worst, feeds, landings, count, groups) in results.items():
+        for pin, entry in sorted(landings.items()):
+            if entry["worst"] is None:
+                failures.append(f"{net}: no via on the macros' {pin} pins carries current in the table")
+                continue
+            most = entry["worst"]
+            print(f"{net:<6} {pin:<10} {entry['layer']:<8} {entry['vias']:5d} {entry['cuts']:6d} "
+                  f"{most['current']:7.4f} mA {most['current'] / most['cuts']:10.5f} {100 * most['share']:6.2f}%  "
+                  f"({most['place'][0]:.1f}, {most['place'][1]:.1f}) {most['cuts']} cuts {most['instance']}")
+            if entry["vias"] < entry["placed"]:
+                print(f"{'':<6} {'':<10} {entry['placed'] - entry['vias']} of the {entry['placed']} placed vias "
+                      "have no row in the current table")
     if failures:
         print("\nEM CHECK FAIL: " + "; ".join(failures))
         return 1
