@@ -9,10 +9,12 @@ CONFIG := signoff/lauderdale.toml
 
 all: place
 
+include flow/views.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/netsim.mk
 -include tools/handoff.mk
+include tools/mutants.mk
 
 # MODEL AND CASES
 model-test:
@@ -69,7 +71,7 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 # own checks on the final netlist and layout. Each check runs even when an earlier one fails, and
 # the target fails if any did.
 SIGNOFF_CHECKS := signoff-run final-equivalence final-scan-sim final-bist-sim em-check \
-  final-clocks final-margins final-floorplan handoff
+  final-clocks final-margins revision-timing final-floorplan strap-vias handoff
 
 signoff: $(RESULTS)/6_final.gds
 	failed=""; for check in $(SIGNOFF_CHECKS); do \
@@ -112,8 +114,49 @@ final-margins:
 	done
 	cat $(MARGINS_REPORT)
 
+# TIMING UNDER BOTH CELL REVISIONS
+# Worst setup and hold of the final layout in every mode at every corner, one session each, under
+# the platform's standard-cell revision that the flow and sign-off read and under the kit's later
+# one. The target fails on a negative slack under either.
+REVISION_REPORT := $(BUILD)/signoff/revision_timing.rpt
+REVISION_MODES := func shift bist
+REVISION_CORNERS := slow typ fast
+
+.PHONY: revision-timing revision-timing-sessions
+
+revision-timing: $(RESULTS)/6_final.def
+	mkdir -p $(BUILD)/signoff && rm -f $(REVISION_REPORT)*
+	printf '%-8s %-5s %-16s %8s %8s\n' revision mode corner setup hold > $(REVISION_REPORT)
+	for revision in platform kit; do \
+	  $(MAKE) --no-print-directory revision-timing-sessions STDCELL_VIEWS=$$revision || exit 1; done
+	cat $(REVISION_REPORT)
+	awk 'NR > 1 && ($$4 < 0 || $$5 < 0) { bad++ } END { if (NR != 19) { print "expected 18 sessions"; exit 1 } \
+	  if (bad) { print bad " sessions with negative slack"; exit 1 } }' $(REVISION_REPORT)
+
+revision-timing-sessions:
+	cd $(ROOT) && for mode in $(REVISION_MODES); do for corner in $(REVISION_CORNERS); do \
+	  REVISION=$(STDCELL_VIEWS) MODE=$$mode CORNER=$$corner STAGE_DEF=$(RESULTS)/6_final.def REPORT=$(REVISION_REPORT) \
+	    $(ROUTED_TIMING) -threads 1 -exit flow/report_corner.tcl \
+	    > $(BUILD)/signoff/revision_$(STDCELL_VIEWS)_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	test $$failed = 0 || { tail -n 3 $(BUILD)/signoff/revision_$(STDCELL_VIEWS)_*.log; exit 1; }
+
 final-floorplan:
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.def --config flow/config.mk
+
+# SRAM STRAP VIAS
+# Every supply pin shape of every SRAM must carry the full Via4 array that its width and its strap
+# allow. STRAP_DEF names the layout, the final one unless told otherwise.
+STRAP_DEF = $(or $(DEF),$(RESULTS)/6_final.def)
+
+.PHONY: strap-vias strap-vias-placed
+
+strap-vias:
+	cd $(ROOT) && python3 scripts/sram_strap_vias.py $(STRAP_DEF) $(addprefix --lef ,$(VIEW_LEFS))
+
+strap-vias-placed: $(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory strap-vias DEF=$(RESULTS)/3_place.def
 
 # ELECTROMIGRATION
 # Supply current density at 1.25 times the workload's current, from the current tables of sign-off's
@@ -159,7 +202,7 @@ pad-table-placed: $(RESULTS)/3_place.def
 
 # CONTINUOUS INTEGRATION
 test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan pad-table-placed \
-  scan-sim bist-sim
+  strap-vias-placed scan-sim bist-sim
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases
