@@ -43,7 +43,8 @@ ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makef
 # equivalence check.
 synth: $(RESULTS)/1_synth.v
 
-$(RESULTS)/1_synth.v: $(RTL_FILES) $(LAUDERDALE_ROOT)/constraints/func.sdc $(LAUDERDALE_ROOT)/tools/synth.tcl
+$(RESULTS)/1_synth.v: $(RTL_FILES) $(LAUDERDALE_ROOT)/constraints/func.sdc $(LAUDERDALE_ROOT)/tools/synth.tcl \
+    $(LAUDERDALE_ROOT)/flow/views.mk
 	mkdir -p $(SYNTH_DIR) $(RESULTS)
 	cd $(LAUDERDALE_ROOT) && NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) \
 	  constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -58,10 +59,11 @@ floorplan: $(RESULTS)/2_floorplan.def
 # The layout is rebuilt when a hook changes, not when a report or export script does.
 FLOW_HOOKS := $(filter-out %/report_stage.tcl %/report_placed.tcl %/report_clocks.tcl \
   %/export_stage.tcl %/export_equivalence.tcl %/congestion_image.tcl %/layout_image.tcl \
-  %/handoff_views.tcl %/report_margins.tcl %/eco_hold.tcl %/eco_hold_pins.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
+  %/handoff_views.tcl %/report_margins.tcl %/report_corner.tcl %/eco_hold.tcl %/eco_hold_pins.tcl \
+  %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(FLOW_HOOKS) \
-    $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
+    $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/flow/views.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
 	cp $(RESULTS)/1_synth.v $(RESULTS)/1_2_yosys.v
 	cp $(LAUDERDALE_ROOT)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
@@ -110,7 +112,8 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def
 	$(call stage_reports,4_cts,STAGE_DB=$(RESULTS)/4_cts.odb,$(LAYOUT))
 
 # ROUTING
-# Global routing is judged on its congestion report before the detailed route is started.
+# Global routing is judged on its congestion report before the detailed route is started. The
+# overflow of record is that of the report written after the last incremental route of the stage.
 grt: $(RESULTS)/5_1_grt.def
 
 $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def
@@ -120,6 +123,8 @@ $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def
 	cd $(LAUDERDALE_ROOT) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/5_1_grt.def IMAGE=$(FLOW_BUILD)/5_1_grt_congestion.png \
 	  $(PICTURES) -gui -no_splash flow/congestion_image.tcl > $(FLOW_BUILD)/logs/5_1_grt_congestion.log 2>&1
 	cat $(FLOW_BUILD)/reports/5_1_grt_summary.rpt
+	set -o pipefail; python3 $(LAUDERDALE_ROOT)/scripts/grt_overflow.py \
+	  $(FLOW_BUILD)/reports/congestion_post_recover_power.rpt | tee $(FLOW_BUILD)/reports/5_1_grt_overflow.rpt
 
 route: $(RESULTS)/5_route.def
 
@@ -131,32 +136,43 @@ $(RESULTS)/5_route.def: $(RESULTS)/5_1_grt.def
 	echo "router DRC markers: $$(grep -c 'violation type' $(FLOW_BUILD)/reports/5_route_drc.rpt)"
 
 # HOLD ECO
-# OpenROAD times every SRAM input on the routed DEF, one mode and corner a session, and laypnr
-# buffers those under the margin on the routed database. Its result is the finish stage's start,
-# 6_1_fill.odb, which the flow would otherwise copy from 5_route.odb.
+# OpenROAD times every SRAM input on the extraction of a routed DEF, one mode and corner a session,
+# and laypnr puts a delay cell in front of each input under the margin and routes the split nets
+# again. Each round's DEF is extracted and timed in turn, from the routed layout on, until every
+# input meets the margin or the round limit of flow/eco.mk is reached. The last round's database is
+# the finish stage's start, 6_1_fill.odb, which the flow would otherwise copy from 5_route.odb.
 include $(LAUDERDALE_ROOT)/flow/eco.mk
 ECO_DIR := $(FLOW_BUILD)/eco
-ECO_SLACK_FILES := $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(ECO_DIR)/hold_$(corner)_$(mode).tsv))
+ECO_SCRIPTS := $(addprefix $(LAUDERDALE_ROOT)/flow/,eco.mk eco_extract.tcl extract_routed.tcl \
+  eco_hold_pins.tcl eco_hold_round.tcl eco_hold.tcl)
+export ECO_DIR ECO_HOLD_MARGIN ECO_SETUP_ROOM ECO_HOLD_CELL ECO_MODES ECO_CORNERS ECO_ROUNDS ECO_HOLD_LISTED
 
 eco: $(RESULTS)/6_1_fill.odb
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.def $(LAUDERDALE_ROOT)/flow/eco.mk \
-    $(LAUDERDALE_ROOT)/flow/eco_hold.tcl $(LAUDERDALE_ROOT)/flow/eco_hold_pins.tcl
-	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	cd $(LAUDERDALE_ROOT) && for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
-	  STAGE_DEF=$(RESULTS)/5_route.def CORNER=$$corner MODE=$$mode PINS_OUT=$(ECO_DIR)/hold_$${corner}_$$mode.tsv \
-	    $(ROUTED_TIMING) -threads 1 -exit flow/eco_hold_pins.tcl > $(ECO_DIR)/hold_$${corner}_$$mode.log 2>&1 & \
-	done; done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	test $$failed = 0 || { tail -n 3 $(ECO_DIR)/*.log; exit 1; }
-	cd $(LAUDERDALE_ROOT) && ECO_DB_IN=$(RESULTS)/5_route.odb ECO_DB_OUT=$(RESULTS)/6_1_fill.odb \
-	  ECO_PINS="$(ECO_SLACK_FILES)" ECO_DRC_REPORT=$(FLOW_BUILD)/reports/5_4_eco_drc.rpt \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_ROOM=$(ECO_SETUP_ROOM) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
-	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
-	  $(LAYOUT) -threads $(FLOW_THREADS) -exit flow/eco_hold.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/5_4_eco.log; exit 1; }
-	grep FLW-0960 $(FLOW_BUILD)/logs/5_4_eco.log
-	echo "ECO router DRC markers: $$(grep -c 'violation type' $(FLOW_BUILD)/reports/5_4_eco_drc.rpt)"
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.def $(ECO_SCRIPTS)
+	rm -rf $(ECO_DIR) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc && mkdir -p $(ECO_DIR)
+	cd $(LAUDERDALE_ROOT) && round=0 && layout=$(RESULTS)/5_route && \
+	while :; do \
+	  STAGE_DEF=$$layout.def $(ROUTED_TIMING) -threads $(FLOW_THREADS) -exit flow/eco_extract.tcl \
+	    > $(ECO_DIR)/round_$${round}_extract.log 2>&1 || { tail -n 5 $(ECO_DIR)/round_$${round}_extract.log; exit 1; }; \
+	  for corner in $(ECO_CORNERS); do for mode in $(ECO_MODES); do \
+	    STAGE_DEF=$$layout.def CORNER=$$corner MODE=$$mode PINS_OUT=$(ECO_DIR)/round_$${round}_$${corner}_$$mode.tsv \
+	      $(ROUTED_TIMING) -threads 1 -exit flow/eco_hold_pins.tcl > $(ECO_DIR)/round_$${round}_$${corner}_$$mode.log 2>&1 & \
+	  done; done; \
+	  failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	  test $$failed = 0 || { tail -n 3 $(ECO_DIR)/round_$${round}_*.log; exit 1; }; \
+	  ECO_ROUND=$$round ECO_LAYOUT=$$(basename $$layout) tclsh flow/eco_hold_round.tcl || exit 1; \
+	  test -s $(ECO_DIR)/round_$$round.buffer || break; \
+	  next=$$((round + 1)); \
+	  ECO_DB_IN=$$layout.odb ECO_OUT=$(ECO_DIR)/round_$$next ECO_BUFFER=$(ECO_DIR)/round_$$round.buffer \
+	    FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+	    $(LAYOUT) -threads $(FLOW_THREADS) -exit flow/eco_hold.tcl > $(ECO_DIR)/round_$$next.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/round_$$next.log; exit 1; }; \
+	  echo "round $$next router DRC markers: $$(grep -c 'violation type' $(ECO_DIR)/round_$${next}_drc.rpt)"; \
+	  round=$$next; layout=$(ECO_DIR)/round_$$round; \
+	done; \
+	cp $$layout.odb $(RESULTS)/6_1_fill.odb
+	cat $(ECO_DIR)/rounds.rpt
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 
 # FINISH
@@ -177,10 +193,7 @@ $(RESULTS)/6_final.v $(RESULTS)/6_1_merged.gds: $(RESULTS)/6_final.def
 # sides. The checker refuses links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
 EQ_DIR = $(realpath $(FLOW_BUILD))/eqcheck
-EQ_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+EQ_LIBS = $(VIEW_LIBS_SLOW)
 
 EQ_STAGE ?= 3_place
 

@@ -1,21 +1,17 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 file mkdir $out_dir
 set_thread_count $threads
 
 # LIBRARIES
-# The slow corner comes first, so its units hold for the run. Macros go last.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+# The views of flow/views.mk at the slow corner, whose first file sets the units. Macros come last.
+foreach lib $::env(VIEW_LIBS_SLOW) {
+  read_liberty $lib
+}
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
 
 # CELLS THE NETLIST MUST NOT CHOOSE
 # Pads are placed by hand only, or input pads get used as buffers. Scan flops come from the scan swap
