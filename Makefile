@@ -129,13 +129,16 @@ revision-timing: $(RESULTS)/6_final.def
 	printf '%-8s %-5s %-16s %8s %8s\n' revision mode corner setup hold > $(REVISION_REPORT)
 	for revision in platform kit; do \
 	  $(MAKE) --no-print-directory revision-timing-sessions STDCELL_VIEWS=$$revision || exit 1; done
+	for revision in platform kit; do for mode in $(REVISION_MODES); do for corner in $(REVISION_CORNERS); do \
+	  cat $(REVISION_REPORT).$$revision.$$mode.$$corner.line >> $(REVISION_REPORT) || exit 1; done; done; done
 	cat $(REVISION_REPORT)
 	awk 'NR > 1 && ($$4 < 0 || $$5 < 0) { bad++ } END { if (NR != 19) { print "expected 18 sessions"; exit 1 } \
 	  if (bad) { print bad " sessions with negative slack"; exit 1 } }' $(REVISION_REPORT)
 
 revision-timing-sessions:
 	cd $(ROOT) && for mode in $(REVISION_MODES); do for corner in $(REVISION_CORNERS); do \
-	  REVISION=$(STDCELL_VIEWS) MODE=$$mode CORNER=$$corner STAGE_DEF=$(RESULTS)/6_final.def REPORT=$(REVISION_REPORT) \
+	  REVISION=$(STDCELL_VIEWS) MODE=$$mode CORNER=$$corner STAGE_DEF=$(RESULTS)/6_final.def \
+	    REPORT=$(REVISION_REPORT).$(STDCELL_VIEWS).$$mode.$$corner.line \
 	    $(ROUTED_TIMING) -threads 1 -exit flow/report_corner.tcl \
 	    > $(BUILD)/signoff/revision_$(STDCELL_VIEWS)_$${mode}_$$corner.log 2>&1 & \
 	done; done; \
@@ -161,20 +164,16 @@ strap-vias-placed: $(RESULTS)/3_place.def
 # ELECTROMIGRATION
 # Supply current density at 1.25 times the workload's current, from the current tables of sign-off's
 # static IR analysis, against 70% of the technology LEF's DC limits derated from 105 C to 125 C. The
-# cell, pad and SRAM views give the pin metal through which the grid is fed and drawn.
+# cell, pad and SRAM views give the pin metal through which the grid is fed and drawn. Each core
+# supply pad's current into the grid must add up with the others to the load.
 EM_IR_DIR ?= $(BUILD)/signoff/lauderdale/ir
 EM_REPORT ?= $(BUILD)/signoff/em_check.rpt
-EM_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-EM_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-EM_LEFS := $(EM_PLATFORM_LEF)/sg13g2_tech.lef $(EM_PLATFORM_LEF)/sg13g2_stdcell.lef $(EM_PLATFORM_LEF)/sg13g2_io.lef \
-  $(EM_PLATFORM_LEF)/bondpad_70x70.lef $(EM_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-  $(EM_SRAM_LEF)/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 
 .PHONY: em-check
 
 em-check:
 	mkdir -p $(dir $(EM_REPORT))
-	set -o pipefail; cd $(ROOT) && python3 scripts/em_check.py $(EM_IR_DIR) $(addprefix --lef ,$(EM_LEFS)) \
+	set -o pipefail; cd $(ROOT) && python3 scripts/em_check.py $(EM_IR_DIR) $(addprefix --lef ,$(VIEW_LEFS)) \
 	  | tee $(EM_REPORT)
 
 # PAD TABLE
@@ -183,7 +182,7 @@ em-check:
 # compares everything but the line that names the DEF.
 PAD_TABLE_DEF = $(or $(DEF),$(RESULTS)/6_final.def)
 PAD_TABLE_DIR := $(BUILD)/pad_table
-PAD_TABLE_LEFS := $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+PAD_TABLE_LEFS := $(filter %/sg13g2_io.lef %/bondpad_70x70.lef,$(VIEW_LEFS))
 PAD_TABLE := python3 scripts/pad_table.py --plan doc/plan.rst $(addprefix --lef ,$(PAD_TABLE_LEFS))
 
 .PHONY: pad-table pad-table-check pad-table-placed

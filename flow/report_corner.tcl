@@ -21,6 +21,8 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set report [open $::env(REPORT) a]
 puts $report [format "%-8s %-5s %-16s %8.3f %8.3f" $::env(REVISION) $::env(MODE) $corner $setup $hold]
 close $report
-set paths $::env(REPORT).$::env(REVISION).$::env(MODE).$corner
-report_checks -path_delay max -group_path_count 3 > $paths.setup
-report_checks -path_delay min -group_path_count 3 > $paths.hold
+set paths [file rootname $::env(REPORT)]
+report_checks -path_delay max > $paths.setup
+report_checks -path_delay max -group_path_count 3 >> $paths.setup
+report_checks -path_delay min > $paths.hold
+report_checks -path_delay min -group_path_count 3 >> $paths.hold
