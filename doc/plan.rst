@@ -641,7 +641,7 @@ A core ring on TopMetal1 and TopMetal2 (10 um wide, 3 um apart, 5 um off the cor
 VDD and six VSS pads, each through a strap of its own up to 40 um wide, since the flow's pad
 connection reached only two of them. TopMetal1 straps run vertically (4 um at a 67.2 um pitch) and
 TopMetal2 straps horizontally (6 um at 67.2 um), Metal1 follows the cell rows, and each SRAM gets
-Metal5 straps (4 um at a 40 um pitch) over its Metal4 supply pins, tied up to TopMetal1.
+Metal5 straps of its own (below).
 
 .. figure:: images/power_grid.png
    :width: 600
@@ -656,6 +656,83 @@ the transform serves all four channels, which the workload run marks. Sign-off r
 of 1.6% at the workload's own power, which is the 2% target at 1.25 times since a static drop is
 linear in the load. An estimate by hand before the first analysis gave about 1 mV across the mesh
 and 0.2 mV in the pad straps, the same order as the 3.5 mV read.
+
+SRAM straps
+~~~~~~~~~~~
+
+Each SRAM brings ``VDD!``, ``VDDARRAY!`` and ``VSS!`` up on Metal4 shapes 2.81 um wide that run
+upright across the macro. The grid reaches them through horizontal Metal5 straps, 4 um
+wide, VSS first and VDD 20 um above it, at a 40 um pitch. The straps are joined to the Metal4 shapes
+below and to the TopMetal1 straps above, and they leave the rest of Metal5 over the macro to the
+read buses.
+
+Every macro has a grid of its own, because a flipped macro mirrors its pins and pdngen counts a
+strap offset from the instance's bottom edge whatever its orientation. The straps are placed from
+the supply shapes as they lie in the layout. The first strap's offset is the one nearest 12 um at
+which
+
+- every supply shape lies under the whole width of at least one strap of its own net,
+- no strap meets a shape of its own net in part,
+- the macro keeps the number of straps of a 12 um offset, and
+- every strap stays 9.5 um or more from the signal pins on the Metal2 pin edge.
+
+The offset is 12 um on the unflipped macros and 14.515 um on the flipped ones (rows R1, R3 and
+R5). Every crossing of a strap and a shape then carries the full Via4 array of 6 by 8 cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Pin
+     - Shapes
+     - Straps over each
+     - Via4 cuts on each
+   * - 512x64
+     - ``VDD!`` (periphery, 38.8 um long)
+     - 64
+     - 1
+     - 48
+   * - 512x64
+     - ``VDD!`` (full height)
+     - 4
+     - 4
+     - 192
+   * - 512x64
+     - ``VDDARRAY!``
+     - 64
+     - 3
+     - 144
+   * - 512x64
+     - ``VSS!``
+     - 68
+     - 5
+     - 240
+   * - 256x16
+     - ``VDD!`` (periphery, 38.8 um long)
+     - 16
+     - 1
+     - 48
+   * - 256x16
+     - ``VDD!`` (full height)
+     - 4
+     - 3
+     - 144
+   * - 256x16
+     - ``VDDARRAY!``
+     - 16
+     - 2
+     - 96
+   * - 256x16
+     - ``VSS!``
+     - 20
+     - 3
+     - 144
+
+scripts/sram_strap_vias.py holds a DEF to this. Every supply shape must lie under a Metal5 strap
+of its own net and must carry, for each strap of its net that overlaps it, the full array that the
+kit's via4Array rule fits into the shape's width by the strap's whole width (0.19 um cuts at a
+0.48 um pitch, 48 cuts for 2.81 by 4 um). Up to run 019 the flipped macros had their straps at the
+unflipped heights, and the VDD strap met each short ``VDD!`` shape over only 1.485 um with 18 cuts.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

@@ -184,17 +184,23 @@ left reset two ``clk`` cycles after ``rst_n``. It is no longer drawn. Reproduced
 all twelve runs, because in test mode the first sample reaches the FIFO three edges after ``rst_n``
 rises and the read side sees it through its pointer synchronizer two edges later either way.
 
-For the three reset and clock mutants, every change of every output pin between
-the RTL and a copy with the mutant was also compared, in a harness that is not in the repository,
-so this comparison cannot be repeated from it. It ran 24 test-mode
-sessions with both functional clocks running, each a ``rst_n`` pulse, one SPI frame clocked by
-``clk`` (writes of ``IRQ_ENABLE``, ``CH_CONFIG`` and ``CONTROL``, reads of ``SMP_DROPS``,
-``IRQ_STATUS`` and ``ID``), sample words that change between the rising and the falling ``clk``
-edge, and a self-test in every fourth session, then 8 func-mode sessions with ``rst_n`` across
-sample traffic, a sample reset and ``SMP_DROPS`` reads. With six seeds no output change differed
-for any of the three mutants, nor with ``smp_clk`` also stopped through ``rst_n``, which the
-specification does not allow. As a control, a copy with the SPI test clock mux's ``clk`` input
-inverted differed in 200 to 216 output changes for every seed.
+For the three reset and clock mutants, ``make mutant-compare`` compares every change of every
+output pin of the RTL with that of a copy of the RTL that carries the mutant. The mutants are
+written as text edits to a copy of ``rtl/``, and an edit whose text is not found exactly once
+stops the target. Each seed runs 24 test-mode sessions with both functional clocks running, each
+with a ``rst_n`` pulse and one SPI frame clocked by ``clk`` (writes of ``IRQ_ENABLE``,
+``CH_CONFIG`` and ``CONTROL``, reads of ``SMP_DROPS``, ``IRQ_STATUS`` and ``ID``). Sample words
+change between the rising and the falling ``clk`` edge, and every fourth session runs a self-test.
+Then 8 func-mode sessions follow, with ``rst_n`` across sample traffic, a sample reset and
+``SMP_DROPS`` reads. The run also records the signals at the mutants' sites, to show that it
+reached each mutant. With six seeds (run 018) no output change differed for any of the three
+mutants. Each of them still changed its own site in every seed. The power-on reset reached the
+sample domain one ``smp_clk`` edge late in 7 resets a seed, the sample port took its words on the
+falling ``clk`` edge, and 3 to 6 resets a seed met a transform read enable that the mutant cleared
+one ``clk`` edge late. As a control, a copy with the SPI test clock mux's ``clk`` input inverted
+differed in 240 to 304 output changes for every seed, and the target fails when the control
+does not differ or a run does not complete. The comparison does not stop ``smp_clk`` through
+``rst_n``, which the specification does not allow.
 
 Gate-level runs
 ---------------
@@ -243,10 +249,30 @@ Bad inputs.
    * - setup margins (``make final-margins``)
      - the final DEF without its slow extraction
      - ``FLW-0951 no slow extraction of 6_final.def: run its stage report first`` (run 015)
-   * - SRAM hold ECO (``make eco``)
-     - a slack file with an unreadable line, and slack files with no SRAM input
-     - ``FLW-0961 unreadable line in ...`` and ``FLW-0962 the slack files hold no SRAM input``
-       (run 015)
+   * - SRAM hold ECO in rounds (``make eco``)
+     - the release 1.0 routed database with a round limit of 1, and with 8 ns of setup room asked
+       for; a slack file with an unreadable line, an empty one and a missing one
+     - ``FLW-0989 SRAM inputs under 0.12 ns of hold after round 1 that are not listed: 4`` and
+       ``... not listed: 54``, each naming the inputs with ``FLW-0981``; ``FLW-0989 unreadable line
+       in ...``, ``... times no SRAM input``, ``no slack file ...`` (run 020)
+   * - mutant comparison (``make mutant-compare``)
+     - a mutant edit whose text is not found, one whose text is found twice, and a control whose
+       edit changes nothing
+     - ``occurs 0 times in clock_reset.sv, not exactly once``, ``occurs 2 times ...`` and
+       ``SAME (the control must differ)``, each ending ``MUTANT COMPARE FAIL`` (run 018)
+   * - SRAM strap vias (``make strap-vias``)
+     - the final DEF of release 1.0, and a DEF with the 8 by 6 Via4 arrays deleted
+     - ``FAIL 384 faults on 2256 supply pin shapes`` and a fault on all 2,256 shapes, exit 1; a
+       missing LEF or a DEF cut short stops it with exit 2 (run 019)
+   * - pad currents (``make em-check``)
+     - a current table with every row of ``u_pad_south_vdd0``'s feed removed, and one with one feed
+       row halved
+     - ``EM CHECK FAIL: VDD: u_pad_south_vdd0 brings in no current ...; VDD: its pads bring in
+       57.639 mA against a load of 64.996 mA (-11.32%, beyond 0.1%)``, and the balance alone at
+       -4.34%, exit 1
+   * - global route overflow (``scripts/grt_overflow.py``)
+     - a congestion report with an unreadable marker
+     - ``OVERFLOW ERROR: unparsed marker in ...``, exit 1
    * - pad table (``make pad-table-check``)
      - a copy of the plan with ``scan_out[0]`` and ``scan_out[1]`` swapped in the north pad order,
        against the placed DEF of the release build
