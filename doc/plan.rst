@@ -86,8 +86,9 @@ Size
 ~~~~
 
 The specification estimates about 31,000 cells at the smallest accepted lane count. Synthesis of
-the frozen RTL (af3163f) gives 52,206 cells at 8 lanes, 8,966 of them registers, and 3.43 mm2 with
-the twelve macros. The table gives the measured count by unit against the architecture's estimate.
+the frozen RTL (af3163f) on the standard-cell revision that sign-off reads gives 51,986 cells at 8
+lanes, 8,966 of them registers, and 3.43 mm2 with the twelve macros (run 021; the kit's later
+revision gave 52,206). The table gives the measured count by unit against the architecture's estimate.
 The choice of 8 lanes, the nearest to the estimate, and the trial syntheses at 16 and 32 lanes are
 recorded in run 004.
 
@@ -95,61 +96,61 @@ recorded in run 004.
    :header-rows: 1
 
    * - Unit
-     - Cells (af3163f)
+     - Cells (af3163f, run 021)
      - Estimate
    * - demapper (8 lanes)
-     - 10,021
+     - 9,981
      - 5,600 at 16 lanes
    * - block decoder
-     - 8,995
+     - 8,812
      - 5,500
    * - bin-store manager and bin store
-     - 7,769
+     - 7,786
      - 2,400
    * - complex multiplier
-     - 5,309
+     - 5,297
      - 4,000
    * - FFT engine
-     - 4,838
+     - 4,842
      - 3,000
    * - sync tracker
-     - 3,184
+     - 3,177
      - 2,600
    * - SPI slave, register file and result buffer
-     - 2,468
+     - 2,462
      - 1,800
    * - SRAM wrappers (clock gates, BIST collars, read registers)
-     - 1,952
+     - 1,959
      - 2,200 with the BIST sequencer
    * - BIST sequencer
-     - 192
+     - 193
      - with the wrappers
    * - sample writer
-     - 1,593
+     - 1,599
      - 900
    * - oscillator
-     - 1,458
+     - 1,473
      - 1,800
    * - sample front end and FIFO
-     - 1,332
+     - 1,351
      - 1,200
    * - log magnitude
-     - 1,199
+     - 1,184
      - 1,000
    * - decode control
-     - 901
+     - 889
      - \-
    * - packet checker
-     - 607
+     - 606
      - 900
    * - clocks and resets
      - 32
      - 300
    * - pads and glue
-     - 356
+     - 343
      - 64
    * - total
-     - 52,206
+     - 51,986
      - about 31,000
 
 Most of the excess is registers that the function needs (the decoder's two prior banks and its
@@ -553,12 +554,24 @@ free, so capture paths between the domains are timed on the scan clock too. In t
 clocks stop at the scan lockup latches, which pass data only while ``scan_en`` shifts on the scan
 clock.
 
-The layout flow, its stage reports and sign-off read the same standard-cell Liberty (the platform's
-copy), so the flow's slack equals sign-off's on the same extraction. The SRAMs' hold times (about
-0.9 ns at the slow corner) make their inputs the closest hold paths. After routing, a hold ECO puts
-a delay cell in front of every SRAM input with less than 0.12 ns of hold slack in any mode at either
-corner, which also covers the 77 ps by which the kit's newer cell Liberty reads those paths worse
-(run 015).
+Synthesis, every layout stage, the ECO, the stage reports, the equivalence check and the hand-off
+views read the standard-cell Liberty revision that ``flow/views.mk`` names, the flow platform's
+0.1.3, which sign-off reads too. The flow's slack therefore equals sign-off's on the same
+extraction. The SRAMs' hold times (about 0.9 ns at the slow corner) make their inputs the closest
+hold paths. After routing, the hold ECO works in rounds. Each round's DEF is extracted, every SRAM
+input is timed on it in func, shift and bist at the slow and fast corners, and each input still
+under the margin gets a delay cell in the next round. The margin (0.12 ns) and the limit of three
+rounds stand in ``flow/eco.mk``, and the stage fails when an input is still under the margin after
+the last round. In run 021 the first round put a cell in front of 99 SRAM inputs and the second in
+front of one more, 100 cells in all, and the worst SRAM input ends at 0.122 ns at the fast corner.
+
+The margin also leaves room for the kit's own revision, 0.1.4, which reads hold worse.
+``make revision-timing`` times the final layout in each mode at each corner under both
+revisions, and fails on a negative slack. Its figures of run 021 stand in
+``runs/timing_by_revision.csv``. Hold is positive in every mode and corner under both. Under 0.1.4
+it is 31 to 79 ps lower, and its worst is +0.055 ns in shift mode at the fast corner, from
+``smp_valid`` into the sample front end. The worst setup slack is 0.000 ns under both, at a scan
+lockup latch that borrows.
 
 Floorplan
 ---------
@@ -569,8 +582,8 @@ utilization gives a core of 2,172 um a side. The pad ring takes 140 um of seal r
 180 um of pad and about 40 um for the core ring on each side. The margins of 359.52 um across and
 362.88 um upward put the core corner on the 0.48 um site grid and the 3.78 um row grid, which gives
 a 2,898 um die and a core of 2,178.7 by 2,169.7 um (run 004). The RTL was frozen at commit
-af3163f with this outline, and the final layout fills 57.7% of the core with cells and macros
-(run 016, sign-off's figure). The die area of 8,398,404 um2 meets the limit of 8,400,000 um2 that
+af3163f with this outline, and the final layout fills 57.9% of the core with cells and macros
+(run 021, sign-off's figure). The die area of 8,398,404 um2 meets the limit of 8,400,000 um2 that
 the locked goals set at the freeze.
 
 Six macro rows of 191.34 um stand south to north, each with one macro flush with the west core
@@ -613,10 +626,12 @@ abutting macros would break the kit's spacing rules (NWell 1.8 um).
 
 Macros are never rotated, because their supply pins run upright on Metal4 under horizontal Metal5
 straps. Each has a 10 um halo. Signals cross a macro row only through the spine. The placer, not a
-fence, puts each unit. In the final layout (run 015) the window engine fills the south spine and
-band A, the sample front end sits in band A west of the spine, the packet finder fills band B, the
-register file, SPI slave and BIST sequencer gather at the east end of band B, nearest the east
-pads, and the packet decoder fills band C and the north spine (the README's picture colours them).
+fence, puts each unit. In the final layout of run 021 the window engine fills the spine of rows R1
+and R2 and band A east of the sample front end, which sits in band A west of the spine. The packet
+finder fills band B west of its east end and the spine of rows R2 and R3, and the register file
+sits beside it in the spine of row R3 and band B. The SPI slave and BIST sequencer gather at the
+east end of band B, nearest the east pads, and the packet decoder fills band C and the spine of
+rows R4 to R6 (the README's picture colours them).
 
 The pads follow the architecture's pinout. The core supply pads of the north and south sides sit
 in the west half of their sides, since the west side has no core supply:
@@ -646,16 +661,16 @@ Metal5 straps of its own (below).
 .. figure:: images/power_grid.png
    :width: 600
 
-   The grid of the final layout of run 015 from Metal5 up: TopMetal1 straps upright, TopMetal2
+   The grid of the final layout of run 021 from Metal5 up: TopMetal1 straps upright, TopMetal2
    straps across, the SRAMs' Metal5 straps, the core ring and the pad straps, with the VDD pads in
    red and the VSS pads in green. The Metal1 rails are left out.
 
 The workload's power is taken over the window in which the demapper iterates on a full store while
-the transform serves all four channels, which the workload run marks. Sign-off reads 62.75 mW there
-(15.8 mW of it in the clock network) and a static drop of 0.28% on VDD (run 016), against the limit
+the transform serves all four channels, which the workload run marks. Sign-off reads 63.43 mW there
+(16.5 mW of it in the clock network) and a static drop of 0.26% on VDD (run 021), against the limit
 of 1.6% at the workload's own power, which is the 2% target at 1.25 times since a static drop is
 linear in the load. An estimate by hand before the first analysis gave about 1 mV across the mesh
-and 0.2 mV in the pad straps, the same order as the 3.5 mV read.
+and 0.2 mV in the pad straps, the same order as the 3.1 mV read.
 
 SRAM straps
 ~~~~~~~~~~~
@@ -733,6 +748,7 @@ of its own net and must carry, for each strap of its net that overlaps it, the f
 kit's via4Array rule fits into the shape's width by the strap's whole width (0.19 um cuts at a
 0.48 um pitch, 48 cuts for 2.81 by 4 um). Up to run 019 the flipped macros had their straps at the
 unflipped heights, and the VDD strap met each short ``VDD!`` shape over only 1.485 um with 18 cuts.
+On the final DEF of run 021 all 2,256 supply shapes carry their full arrays.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
@@ -741,24 +757,29 @@ Every grid wire, via and pad connection must carry less than 70% of its DC elect
 125 C and 1.25 times the workload's current. The kit gives its limits as the DCCURRENTDENSITY
 figures of the technology LEF, in mA per um of width for a metal and in mA per cut for a via. The
 LEF names no temperature. The SG13G2 Process Specification, section Maximum Current Densities, gives
-the same figures for 11 years at 105 C, and its Attachment A (Measurement Conditions) adds that they
-were estimated for less than 0.01% failures in that time. One temperature covers every layer, and
-the process specification gives none for 125 C.
+the same figures for 11 years at 105 C, one temperature for every layer.
+
+Neither the SG13G2 Process Specification nor the SG13G2 Layout Rules states an activation energy,
+a current exponent or a limit at any temperature but 105 C. Attachment A of the process
+specification (Measurement Conditions), under Maximum Current Density of Metal Lines, Contacts and
+Vias, states that the figures come from electromigration measurements in the process qualification
+and are estimated for less than 0.01% failures in 11 years at 105 C. It names 20 years at 125 C
+only for SG13RH, another technology, so that figure is not used here. The kit's EM Simulation
+Overview covers electromagnetic field simulation and has nothing on electromigration.
 
 The limits are derated to 125 C by Black's equation, MTTF = A J^-n exp(Ea/kT). Keeping the lifetime
 of the kit's figure gives::
 
     J(T1) = J(T0) exp(-(Ea / (n k)) (1/T0 - 1/T1))
 
-with T0 = 378.15 K, T1 = 398.15 K and k = 8.617e-5 eV/K. Neither the process specification nor
-the SG13G2 Layout Rules states an activation energy or a current exponent. The process
-specification, section General Information, describes the back end as five thin and two thick
-aluminium metal layers. The check therefore takes Ea = 0.7 eV and n = 2, the figures for aluminium in the
-Wikipedia article Electromigration, section Electromigration reliability of a wire (Black's
-equation). They are published figures and not the kit's. The kit does not name the via fill. Vias
-take the same figures, because an aluminium interconnect fails in the aluminium where the current
-enters or leaves a via. The factor is 0.583 for every layer. A larger activation energy
-derates more (0.500 at 0.9 eV), so the margin below is worth keeping.
+with T0 = 378.15 K, T1 = 398.15 K and k = 8.617e-5 eV/K. The process specification, section
+General Information, describes the back end as five thin and two thick aluminium metal layers. The
+check therefore takes Ea = 0.7 eV and n = 2, the figures for aluminium in the Wikipedia article
+Electromigration, section Electromigration reliability of a wire (Black's equation). They are
+published figures and not the kit's. The kit does not name the via fill. Vias take the same
+figures, because an aluminium interconnect fails in the aluminium where the current enters or
+leaves a via. The factor is 0.583 for every layer. A larger activation energy derates more (0.500
+at 0.9 eV), so the margin below is worth keeping.
 
 .. list-table::
    :header-rows: 1
@@ -811,15 +832,21 @@ which the grid is fed and drawn. Segments that run side by side along one wire a
 in each cross-section, and the current of a via is shared by all of its cuts. It derates each
 layer's limit as above (both temperatures are options, 105 C and 125 C by default) and fails when
 an element reaches 70% of the derated limit. A row that cannot be placed on the layout fails the
-check, and so does a layer with a DC limit but no activation energy in the check's table. A pad
-that carries no current fails it too, because the run was then fed elsewhere and says nothing of
-the pad connections.
+check, and so does a layer with a DC limit but no activation energy in the check's table.
 
-The currents come from sign-off's power and ir checks of run 016 on the final layout of run 015.
-Run 013 first judged run 011's currents against the derated limits, and the figures below are
-those of run 016. The workload's power is 62.75 mW at the typical corner
-(1.2 V, 25 C) in the window in which the demapper iterates on a full store, and the grid is fed at
-the bond pads of the six VDD and six VSS core pads.
+Each core supply pad's current is the current that leaves its bond pad, where the analysis feeds
+the net. Every load current enters there, so the six pads of a net must add up to the load, the
+instance powers that the analysis applied divided by its supply voltage and scaled by 1.25. The
+check fails when they differ by more than 0.1% (the current tables carry four digits), when a pad
+with a strap has no source or brings in nothing, or when the analysis feeds the net at a pad
+without a strap. The vias that land on the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) are judged and reported apart from the grid's other vias.
+
+The currents come from sign-off's power and ir checks of run 021 on its final layout. Run 013 first
+judged run 011's currents against the derated limits. The workload's power is 63.43 mW at the
+typical corner (1.2 V, 25 C) in the window in which the demapper iterates on a full store, of which
+the cells and macros draw 63.03 mW, and the grid is fed at the bond pads of the six VDD and six VSS
+core pads.
 
 .. list-table::
    :header-rows: 1
@@ -832,10 +859,10 @@ the bond pads of the six VDD and six VSS core pads.
      - Place (um)
    * - VDD
      - wire
-     - 33.2%
-     - 0.085 mA
+     - 31.8%
+     - 0.081 mA
      - Metal1 rail, 0.44 um
-     - (2487.4, 873.2)
+     - (2434.1, 873.2)
    * - VDD
      - via
      - 6.4%
@@ -843,91 +870,101 @@ the bond pads of the six VDD and six VSS core pads.
      - TopVia1, 16 cuts
      - (2496.3, 925.4)
    * - VDD
+     - via onto an SRAM pin
+     - 1.9%
+     - 0.22 mA
+     - Via4, 48 cuts
+     - (2498.9, 925.4), ``u_core.u_sample_bank3.u_macro``
+   * - VDD
      - pad connection
-     - 10.7%
-     - 15.0 mA
+     - 10.6%
+     - 14.85 mA
      - TopMetal2, 15 um
      - ``u_pad_east_vdd1``
    * - VSS
      - wire
-     - 23.5%
-     - 0.060 mA
-     - Metal1 rail, 0.44 um
-     - (2518.1, 2018.5)
+     - 23.6%
+     - 8.27 mA
+     - TopMetal1 strap, 4 um
+     - (715.0, 353.4)
    * - VSS
      - via
-     - 6.3%
-     - 0.83 mA
+     - 6.6%
+     - 0.86 mA
      - TopVia1, 16 cuts
-     - (715.5, 2513.3)
+     - (2529.9, 1905.2)
+   * - VSS
+     - via onto an SRAM pin
+     - 4.3%
+     - 0.48 mA
+     - Via4, 48 cuts
+     - (2527.0, 1905.2), ``u_core.u_bin_bank5.u_macro``
    * - VSS
      - pad connection
-     - 9.9%
-     - 15.6 mA
+     - 9.8%
+     - 15.49 mA
      - TopMetal1, 18 um
      - ``u_pad_east_vss1``
 
-The SRAMs' own Metal4 supply pins reach 16.1% (VSS) of the limit at 125 C and the pin metal inside
-standard cells 35.8% (VDD). Neither belongs to the grid, and both are still judged against the same bar.
-
-The straps and vias of the top metals are far from their limits, so the rails set the margin. The
-busiest rail sections are the few microns of Metal1 next to a TopMetal1 strap's via stack, which
-carry what half a strap pitch of rail collects. The worst lies on a VDD rail near the east ring,
-at (2487.4, 873.2) um.
+The Metal5 straps over the SRAMs reach the Metal4 supply pins through Via4 arrays of 48 cuts, one
+at each crossing of a strap and a shape of its net. None of them comes near its limit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pad
-     - Current at 1.25 times
-     - Pad
-     - Current at 1.25 times
-   * - ``u_pad_east_vdd1``
-     - 15.0 mA
-     - ``u_pad_east_vss0``
-     - 15.8 mA
-   * - ``u_pad_east_vdd0``
-     - 14.7 mA
-     - ``u_pad_east_vss1``
-     - 15.1 mA
-   * - ``u_pad_north_vdd1``
-     - 11.9 mA
-     - ``u_pad_south_vss1``
-     - 9.9 mA
-   * - ``u_pad_north_vdd0``
-     - 9.5 mA
-     - ``u_pad_north_vss1``
-     - 9.6 mA
-   * - ``u_pad_south_vdd1``
-     - 9.4 mA
-     - ``u_pad_north_vss0``
-     - 8.2 mA
-   * - ``u_pad_south_vdd0``
-     - 8.2 mA
-     - ``u_pad_south_vss0``
-     - 8.2 mA
+   * - SRAM pin
+     - Vias
+     - Busiest via
+     - Per cut
+     - Share of the limit at 125 C
+   * - ``VDD!``
+     - 908
+     - 0.216 mA, 48 cuts
+     - 0.0045 mA
+     - 1.9%
+   * - ``VDDARRAY!``
+     - 2,144
+     - 0.195 mA, 48 cuts
+     - 0.0041 mA
+     - 1.7%
+   * - ``VSS!``
+     - 3,800
+     - 0.479 mA, 48 cuts
+     - 0.0100 mA
+     - 4.3%
 
-The east pads carry the most, because the north and south supply pads sit in the west half and the
-east half of the core is fed from the east side alone. The pad connection with the least margin is
-``u_pad_east_vdd1``: 15.0 mA, 10.7% of the limit at 125 C in the pad's own TopMetal2 landing. Its
-strap is 33.6 um wide where the other straps are 40 um. Each pad's figure is the largest
-cross-section current along its strap. The twelve add up to 68.7 mA on VDD and 66.8 mA on VSS
-against the 65 mA that the cells and macros draw at 1.25 times, a little more because some current
-passes between neighbouring pads along the pad ring's own rails.
+The limit at 125 C is 0.233 mA per cut. The SRAMs' own Metal4 pins reach 8.9% (VSS) and the pin
+metal inside standard cells 27.8% (VSS). Neither belongs to the grid, and both are still judged
+against the same bar.
 
-The same analysis gives the static drop, 0.28% on VDD (3.32 mV) and 0.24% on VSS (2.91 mV) at the
-workload's own power, or 0.35% and 0.30% at 1.25 times against the 2% target. Both worst nodes lie
-in the spine at the north edge of band B, near (1476, 1357) um, the point of the core farthest from
-every supply pad. The pads' own current
-and glitch power are left out of both, and the current of the pad ring's I/O supplies is not
-analysed.
+The vias and the straps of the top metals are far from their limits, and the Metal1 rails set the
+margin on VDD. The busiest rail sections are the few microns of Metal1 next to a TopMetal1 strap's
+via stack, which carry what half a strap pitch of rail collects. The worst lies on a VDD rail just
+east of the strap at x = 2,429 um, in band A about 110 um from the east ring. On VSS the busiest
+wire is a TopMetal1 strap (x = 715.5 um) where it joins the core ring beside ``u_pad_south_vss0``,
+at 23.6%.
+
+Each pad's current, and the largest section current along its strap, are in the integration
+notes, section Supplies. The six VDD pads and the six VSS pads each bring in 65.65 mA, the load at
+1.25 times. The pad connection with the least margin is ``u_pad_east_vdd1``: 14.85 mA, 10.6% of the
+limit at 125 C in the pad cell's own TopMetal2 pin (15 um). Its strap is 33.6 um wide where the
+other straps are 40 um.
+
+The same analysis gives the static drop, 0.26% on VDD (3.13 mV) and 0.25% on VSS (3.03 mV) at the
+workload's own power, or 0.33% and 0.32% at 1.25 times against the 2% target. Both worst nodes lie
+in the middle of band B, less than 200 um west of the spine and beside clock buffers, near
+(1107, 1432) um on VDD and (951, 1414) um on VSS. They lie halfway between the north and south
+supply pads of the west half. The pads' own current and glitch power are left out of both, and the
+current of the pad ring's I/O supplies is not analysed.
 
 Hand-off views
 --------------
 
 The chip is handed to integration as a set of views built from the final layout by ``make handoff``.
-They land in build/handoff (``HANDOFF_DIR`` moves them), and the target fails when any of them is
-missing or empty. None of them is committed, since each follows the layout of the run that built it.
+They land in build/handoff (``HANDOFF_DIR`` moves them). The target then reads every view back and
+fails when one is missing or unreadable or disagrees with the final layout or with sign-off's
+report (integration notes, section Hand-off views). None of them is committed, since each follows
+the layout of the run that built it.
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +980,8 @@ missing or empty. None of them is committed, since each follows the layout of th
      - the final database
    * - netlist for simulation
      - ``lauderdale_chip.v``
-     - the final database, without fill, pad fillers, corner cells and bond pads
+     - the final database, without fill, decap, pad fillers, corner cells, bond pads and antenna
+       diodes
    * - netlist with supplies
      - ``lauderdale_chip_pg.v``
      - the final database, every cell, with VDD, VSS, IOVDD and IOVSS connected
@@ -963,8 +1001,9 @@ missing or empty. None of them is committed, since each follows the layout of th
 Corners
 ~~~~~~~
 
-The views come at the three sign-off corners, each from the kit's Liberty at that corner. The kit
-has no SRAM view at -40 C, so the fast corner takes its -55 C one.
+The views come at the three sign-off corners, each from the Liberty views that ``flow/views.mk``
+names at that corner: the platform's standard-cell revision 0.1.3 and the kit's pads and SRAMs. The
+kit has no SRAM view at -40 C, so the fast corner takes its -55 C one.
 
 .. list-table::
    :header-rows: 1

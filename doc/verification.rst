@@ -54,8 +54,9 @@ Bench runs
 
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
-words. The workload keeps its real rate. The twelve runs took 44 s in the release sign-off run
-(run 017), still above the 40 s aim, and 40 to 53 s in other runs with the machine's load.
+words. The workload keeps its real rate. The twelve runs took 63.7 s in the sign-off run of run 021,
+which shared the machine with other jobs, against an aim of 40 s. They took 44 s in the release
+sign-off run (run 017) and 40 to 53 s in other runs, with the machine's load.
 
 Separate simulations: the four-state check of the RTL (``make xcheck``), and the scan-shift and
 self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``).
@@ -64,7 +65,7 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs, with the instances of
-a module counted as one. The release sign-off run (run 017) gave:
+a module counted as one. The sign-off run of run 021 gave:
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,7 @@ a module counted as one. The release sign-off run (run 017) gave:
      - 90%
    * - branches
      - 1,073 of 1,078
-     - 99.5%
+     - 99.54%
      - 90%
 
 The stimulus alone, without the exclusions below, covers 2,337 of 2,351 lines (99.4%) and 1,082
@@ -132,7 +133,9 @@ Mutation check
 
 The mutation check of the frozen RTL, run with the collision case added to ``test=iterate``
 (sign-off's design, bench and mutants checks only), caught 27 of 30 mutants over all modules and
-14 of 20 in control logic, against bars of 26 and 14. The twelve runs took 40.2 s in that check. The release sign-off run (run 017) gave the same 27 of 30 and 14 of 20.
+14 of 20 in control logic, against bars of 26 and 14. The twelve runs took 40.2 s in that check.
+The sign-off run of run 021 gave the same 27 of 30 (90%) and 14 of 20 (70%), with the same nine
+survivors.
 
 The demapper mutant that holds bit 7 of the sum of a lane's bin metric and its low prior sum at 0
 is now caught by ``test=iterate``. It subtracts 128 from a bin of lane 1 whenever the bin's metric
@@ -206,8 +209,8 @@ Gate-level runs
 ---------------
 
 Sign-off runs the twelve bench runs on the synthesized and the final netlist, each from three
-random start states and from all ones. All of them passed in every whole sign-off run, the
-release run 017 the last. The scan-shift and self-test simulations pass on the final netlist too
+random start states and from all ones. All of them passed in every whole sign-off run, run 021 the
+last. The scan-shift and self-test simulations pass on the final netlist of run 021 too
 (``make final-scan-sim``, ``make final-bist-sim``).
 
 Own checks on bad inputs
@@ -215,7 +218,9 @@ Own checks on bad inputs
 
 Each check that the project writes was run once on an input made to break it, and failed. The
 scan-shift and self-test simulations are covered in the record of the netlist simulations, section
-Bad inputs.
+Bad inputs. On the final layout of run 021 the equivalence, scan-shift and self-test checks passed,
+and so did the electromigration, clock, margin, floorplan, strap-via and revision-timing checks and
+the read-back of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +254,11 @@ Bad inputs.
    * - setup margins (``make final-margins``)
      - the final DEF without its slow extraction
      - ``FLW-0951 no slow extraction of 6_final.def: run its stage report first`` (run 015)
+   * - timing under both cell revisions (``make revision-timing``)
+     - a copy of the report with the hold of shift mode at the fast corner under the kit's revision
+       set to -0.010 ns, a copy cut to 9 sessions, and a final DEF without its typical extraction
+     - ``1 sessions with negative slack`` and ``expected 18 sessions``, each exit 1; the session
+       stops with ``FLW-0981 no typ extraction of ...``
    * - SRAM hold ECO in rounds (``make eco``)
      - the release 1.0 routed database with a round limit of 1, and with 8 ns of setup room asked
        for; a slack file with an unreadable line, an empty one and a missing one
@@ -288,4 +298,39 @@ Bad inputs.
      - ``EM CHECK FAIL: VDD wire at 72.0% of its limit at 160 C ...`` (exit 1); ``EM CHECK ERROR:
        Cont has a DC limit but no activation energy or current exponent to derate it`` (exit 2)
        (run 013)
-
+   * - hand-off abstract (``make handoff-check-abstract``)
+     - a copy of the abstract with the ``irq`` pin moved 10 um north; a copy with SIZE 2898 by
+       2890, VSS as USE POWER and no Metal3 obstruction
+     - ``PIN irq has no 70 by 70 um shape on TopMetal2 at its bond pad's centre (2793, 1376)``;
+       ``SIZE (2898.0, 2890.0) is not the die's 2898 by 2898 um``, ``supply PIN VSS has USE POWER,
+       not GROUND``, ``the obstructions on Metal3 leave part of the bond-pad ring's box ... open``
+   * - hand-off netlist (``make handoff-check-netlists``)
+     - the simulation netlist of the release build's views; a copy with the output of
+       ``clkbuf_leaf_11__005_`` on another net
+     - ``9 instances are in the hand-off netlist only, such as ANTENNA_1 (sg13g2_antennanp) ...``;
+       ``1 instances differ in cell or connections, such as clkbuf_leaf_11__005_``
+   * - hand-off supplies (``make handoff-check-netlists``)
+     - a copy of the netlist with supplies with ``iovdd`` of ``u_pad_spi_miso`` open and
+       ``VDDARRAY!`` of the prior memory on VSS
+     - ``u_pad_spi_miso (sg13g2_IOPadTriOut16mA): supply pin iovdd is open``,
+       ``... u_prior_mem.u_macro ...: supply pin VDDARRAY! is on VSS, not VDD``
+   * - hand-off parasitics (``make handoff-check-parasitics``)
+     - a copy of the slow SPEF without the net ``_001_``
+     - ``slow_1p08V_125C: 1 routed nets have no parasitics, such as _001_ (unannotated, driver
+       u_core.u_bist_sequencer.bist_done$_DFFE_PN0P_/Q)``
+   * - hand-off timing model (``make handoff-check-model``)
+     - a copy of the slow model with the setup of ``spi_mosi`` raised by 0.1 ns; the typical
+       model of the release build's views
+     - ``setup of spi_mosi (rise) to spi_sclk rise is 2.6416 ns in the model and 2.5416 ns on the
+       flat layout``; ``the model has no disable spi_cs_n to spi_miso rise (3.6952 ns on the flat
+       layout)`` and 19 more faults
+   * - three-state arcs of the model (``scripts/handoff_model.py``)
+     - an arcs file with a line that the script does not know
+     - ``HANDOFF MODEL ERROR: ...spi_miso_slow_1p08V_125C.tsv:14: cannot read 'slew ...'``, exit 1
+   * - hand-off constraints (``make handoff-check-constraints``)
+     - a copy of ``func.sdc`` with ``spi_mosi`` misspelt; no sign-off report; a copy of the report
+       with the shift hold slack at the fast corner raised by 10 ps
+     - ``func at slow_1p08V_125C: [WARNING STA-0366] port 'spi_mossi' not found.`` (and for bist,
+       which sources it, at every corner) and ``... func.sdc is not the file that sign-off read``;
+       ``no sign-off report ...``; ``shift at fast_1p32V_m40C: worst hold slack 0.0786 ns, sign-off
+       0.0886 ns``

@@ -204,12 +204,47 @@ The placement ran on the new floorplan (42 s), and the floorplan and scan check 
 (utilization 57.2%, six chains of 1,494 or 1,495 flops). Its timing before the clock tree is that
 of a placement (setup WNS 0.000 ns in every mode, hold worst -0.603 ns).
 
+On the routed layout
+--------------------
+
+Run 021 routed the new grid (0 router markers, DRC and LVS clean in sign-off) and measured the via
+current at the SRAM pins at 125 C and 1.25 times the workload (``make em-check``). The ``VDD!``
+pins now take 43,584 Via4 cuts in all, against 32,064 in release 1.0 (384 shapes times 30 more).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Vias
+     - Cuts
+     - Busiest via
+     - Per cut
+     - Share of the limit at 125 C
+   * - ``VDD!``
+     - 908
+     - 43,584
+     - 0.216 mA, 48 cuts, ``u_sample_bank3``
+     - 0.0045 mA
+     - 1.9%
+   * - ``VDDARRAY!``
+     - 2,144
+     - 102,912
+     - 0.195 mA, 48 cuts, ``u_bin_bank3``
+     - 0.0041 mA
+     - 1.7%
+   * - ``VSS!``
+     - 3,800
+     - 182,400
+     - 0.479 mA, 48 cuts, ``u_bin_bank5``
+     - 0.0100 mA
+     - 4.3%
+
+In release 1.0 the busiest ``VDD!`` via was an 18-cut array on a flipped macro at 2.0%.
+
 What was not checked
 --------------------
 
-- Nothing was routed. The router's markers, sign-off's DRC and LVS, and the static IR drop were
-  not rerun on the moved straps.
-- The via current on the short ``VDD!`` shapes was not measured. The electromigration check takes
-  it from the current tables of the next sign-off run.
+- This run itself routed nothing. Routing, DRC, LVS, IR and the via current followed in run 021
+  (above).
 - The 9.5 um clearance to the signal pins is a choice that keeps the unflipped grid as it was. No
   rule of the kit asks for it.

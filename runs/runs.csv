@@ -16,3 +16,8 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 015,RTL af3163f (52206 cells),hold ECO and final,0.000,0.000,0.079,0.0990,5,0,1047800,57.7,flow timing on sign-off's Liberty; lockup latches on clk_scan only in the flow's constraints (flow WNS -1.539 to 0.000); 54 SRAM inputs get a delay cell; worst reg-to-reg setup clk_core 1.252 ns; SRAM read 1.878 ns
 016,RTL af3163f (52206 cells),whole sign-off,0.000,0.000,0.079,0.0990,5,0,1047794,57.7,SIGNOFF OPEN with 27 checks passed and the two listed items open (top_layer as tool:; spi_miso pad load); outline goal met; hold equals the flow report; recorded in runs/signoff.csv
 017,RTL af3163f (52206 cells),release 1.0 make signoff from a clean clone of 163bf85,0.000,0.000,0.079,0.0990,4,0,1047794,57.7,SIGNOFF OPEN with 28 checks passed incl. the record check and the two listed items open; same layout as run 015; mutants 27/30 and 14/20; bench 44 s; all own checks pass; 53 min 41 s
+018,RTL af3163f,mutant comparison (RTL only),,,,,,,,,make mutant-compare: the three reset and clock survivors give the RTL's output pin changes for six seeds; the SPI clock mux control differs in every seed
+019,RTL af3163f (51986 cells),floorplan and placement,0.000,0.000,-0.603,0.0992,,,,57.2,SRAM straps from each macro's supply pins as placed; the flipped macros' 384 short VDD! shapes get 48 Via4 cuts instead of 18
+020,RTL af3163f (52206 cells),hold ECO rounds on the release 1.0 routed database,0.000,0.000,0.079,,,0,,,three rounds and 59 delay cells; every SRAM input meets 0.12 ns; A_BIST_DIN[37] +0.1975 ns fast
+021,RTL af3163f (51986 cells),whole flow and sign-off on one cell revision,0.000,0.000,0.098,0.0992,6,0,1057636,57.9,SIGNOFF FAIL on the record only (two figures moved) with the two listed items open; record renewed; hold positive under Liberty 0.1.3 and 0.1.4 in every mode and corner (runs/timing_by_revision.csv); ECO 100 cells in two rounds
+022,RTL af3163f (51986 cells),release 1.0.1 make signoff from a clean clone of e5caccf,0.000,0.000,0.098,0.0992,6,0,1057636,57.9,SIGNOFF OPEN with 28 checks passed incl. the record check and the two listed items open; same final DEF and netlist as run 021; bench 54 s; all own checks and hand-off checks pass; 75 min 34 s
