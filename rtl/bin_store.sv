@@ -4,6 +4,7 @@ module bin_store #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   // bin-word writes
   input  logic                              wr_valid,
   output logic                              wr_ready,

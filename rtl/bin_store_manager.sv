@@ -2,6 +2,7 @@
 module bin_store_manager (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // locks and releases
   input  logic        lock_valid,
   input  logic [2:0]  lock_id,

@@ -2,6 +2,7 @@
 module bist_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_start,      // pin, asynchronous
   input  logic        bist_run,        // CONTROL.BIST_RUN write, pulse
   output logic        bist_hold,       // holds the datapath resets

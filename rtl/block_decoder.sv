@@ -4,6 +4,7 @@ module block_decoder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  sf_code,          // 0 SF7, 1 SF8, 2 SF9
   input  logic [1:0]  cr_code,          // CR - 1
   // extrinsic likelihoods, one symbol a time

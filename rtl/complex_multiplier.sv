@@ -2,6 +2,7 @@
 module complex_multiplier (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [15:0] a_re,
   input  logic [15:0] a_im,

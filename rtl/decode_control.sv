@@ -4,6 +4,7 @@ module decode_control #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   // decode queue
   input  logic       pkt_valid,
   output logic       pkt_ready,

@@ -4,6 +4,7 @@ module demapper #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [1:0]                    sf_code,         // 0 SF7, 1 SF8, 2 SF9
   input  logic                          zero_priors,     // pass 1
   // group stream, in the cycle of its bin-word read

@@ -2,6 +2,7 @@
 module fft_engine (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0][7:0]   cfg_threshold,
   input  logic [3:0]        trk_down,
   input  logic [3:0][9:0]   trk_cfo,

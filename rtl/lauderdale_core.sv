@@ -88,6 +88,7 @@ module lauderdale_core #(
   smp_fifo u_smp_fifo (
     .wr_clk   (sample_clk),
     .wr_rst_n (smp_rst_n),
+    .scan_en  (scan_en),
     .wr_en    (fifo_wr_en),
     .wr_data  (fifo_wr_data),
     .full     (fifo_full),
@@ -140,6 +141,7 @@ module lauderdale_core #(
   window_engine u_window_engine (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .cfg_enable    (cfg_enable),
     .cfg_sf        (cfg_sf),
     .cfg_threshold (cfg_threshold),
@@ -208,6 +210,7 @@ module lauderdale_core #(
   packet_finder #(.LANES(LANES)) u_packet_finder (
     .clk              (clk),
     .rst_n            (dp_rst_n),
+    .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_sf           (cfg_sf),
     .cfg_cr           (cfg_cr),
@@ -289,6 +292,7 @@ module lauderdale_core #(
   packet_decoder #(.LANES(LANES)) u_packet_decoder (
     .clk               (clk),
     .rst_n             (dp_rst_n),
+    .scan_en           (scan_en),
     .pkt_valid         (pkt_valid),
     .pkt_ready         (pkt_ready),
     .pkt_id            (pkt_id),
@@ -369,6 +373,7 @@ module lauderdale_core #(
   register_file #(.LANES(LANES)) u_register_file (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .dp_rst_n          (dp_rst_n),
     .req_toggle        (req_toggle),
     .req_read          (req_read),
@@ -426,6 +431,7 @@ module lauderdale_core #(
   result_buffer u_result_buffer (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .res_free       (res_free),
     .res_wr_en      (res_wr_en),
     .res_wr_offset  (res_wr_offset),
@@ -456,6 +462,7 @@ module lauderdale_core #(
   bist_sequencer u_bist_sequencer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bist_start  (bist_start),
     .bist_run    (bist_run),
     .bist_hold   (bist_hold),

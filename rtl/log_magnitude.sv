@@ -2,6 +2,7 @@
 module log_magnitude (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        clear,         // new window: peak and sum
   input  logic        in_valid,

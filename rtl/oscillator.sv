@@ -2,6 +2,7 @@
 module oscillator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        chirp_load,   // start a chirp at n = 0
   input  logic        chirp_step,   // advance the chirp to n + 1

@@ -2,6 +2,7 @@
 module packet_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // packet
   input  logic [7:0]  length,
   input  logic [1:0]  channel,

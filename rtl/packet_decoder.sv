@@ -4,6 +4,7 @@ module packet_decoder #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          pkt_valid,
   output logic                          pkt_ready,
   input  logic [2:0]                    pkt_id,
@@ -87,6 +88,7 @@ module packet_decoder #(
   decode_control #(.LANES(LANES)) u_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .pkt_valid         (pkt_valid),
     .pkt_ready         (pkt_ready),
     .pkt_id            (pkt_id),
@@ -143,6 +145,7 @@ module packet_decoder #(
   demapper #(.LANES(LANES)) u_demapper (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sf_code        (sf_code),
     .zero_priors    (zero_priors),
     .grp_valid      (grp_valid),
@@ -168,6 +171,7 @@ module packet_decoder #(
   block_decoder #(.LANES(LANES)) u_block_decoder (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .sf_code        (sf_code),
     .cr_code        (cr_code),
     .ext_valid      (ext_valid),
@@ -189,6 +193,7 @@ module packet_decoder #(
   packet_checker u_checker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .length         (length),
     .channel        (channel),
     .sf_code        (sf_code),

@@ -4,6 +4,7 @@ module packet_finder #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [3:0]                    cfg_enable,
   input  logic [3:0][1:0]               cfg_sf,
   input  logic [3:0][1:0]               cfg_cr,
@@ -103,6 +104,7 @@ module packet_finder #(
   sync_tracker u_sync_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_enable     (cfg_enable),
     .cfg_sf         (cfg_sf),
     .cfg_cr         (cfg_cr),
@@ -154,6 +156,7 @@ module packet_finder #(
   bin_store_manager u_bin_store_manager (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lock_valid     (lock_valid),
     .lock_id        (lock_id),
     .lock_chan      (lock_chan),
@@ -209,6 +212,7 @@ module packet_finder #(
   ) u_bin_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .wr_valid         (wr_valid),
     .wr_ready         (wr_ready),
     .wr_slot          (wr_slot),

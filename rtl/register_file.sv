@@ -4,6 +4,7 @@ module register_file #(
 ) (
   input  logic             clk,
   input  logic             rst_n,             // configuration, rst_n only
+  input  logic             scan_en,
   input  logic             dp_rst_n,          // datapath counters
   // SPI requests
   input  logic             req_toggle,

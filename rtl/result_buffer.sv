@@ -2,6 +2,7 @@
 module result_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // packet decoder
   output logic [8:0]  res_free,
   input  logic        res_wr_en,

@@ -7,6 +7,7 @@ module smp_fifo (
   output logic        full,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        scan_en,
   input  logic        rd_pop,
   output logic        rd_empty,
   output logic [25:0] rd_data

@@ -2,6 +2,7 @@
 module sync_tracker (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // configuration
   input  logic [3:0]       cfg_enable,
   input  logic [3:0][1:0]  cfg_sf,

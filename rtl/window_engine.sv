@@ -2,6 +2,7 @@
 module window_engine (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        cfg_enable,
   input  logic [3:0][1:0]   cfg_sf,
   input  logic [3:0][7:0]   cfg_threshold,
@@ -63,6 +64,7 @@ module window_engine (
   smp_writer u_smp_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg_enable    (cfg_enable),
     .cfg_sf        (cfg_sf),
     .fifo_empty    (fifo_empty),
@@ -122,6 +124,7 @@ module window_engine (
   fft_engine u_fft_engine (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_threshold     (cfg_threshold),
     .trk_down          (trk_down),
     .trk_cfo           (trk_cfo),
@@ -190,6 +193,7 @@ module window_engine (
   oscillator u_oscillator (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (advance),
     .chirp_load (osc_chirp_load),
     .chirp_step (osc_chirp_step),
@@ -206,6 +210,7 @@ module window_engine (
   complex_multiplier u_complex_multiplier (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en (scan_en),
     .enable (advance),
     .a_re   (mul_a_re),
     .a_im   (mul_a_im),
@@ -219,6 +224,7 @@ module window_engine (
   log_magnitude u_log_magnitude (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .enable        (advance),
     .clear         (mag_clear),
     .in_valid      (mag_valid),
