@@ -199,6 +199,18 @@ pad-table-check:
 pad-table-placed: $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory pad-table-check DEF=$(RESULTS)/3_place.def
 
+# CELLS BY STRUCTURE
+# Cells of every unit of the plan's size table by register group and structure, from a synthesis
+# folder (the flow's own unless CELLS_SYNTH names another). The RTL is read again at word level.
+CELLS_SYNTH ?= $(SYNTH_DIR)
+CELLS_TABLE ?= $(BUILD)/cells_by_structure.csv
+
+.PHONY: cells-by-structure
+
+cells-by-structure:
+	cd $(ROOT) && python3 scripts/cells_by_structure.py $(CELLS_SYNTH) --rtl $(RTL_FILES) \
+	  --liberty $(VIEW_LIBS_TYP) --out $(CELLS_TABLE)
+
 # CONTINUOUS INTEGRATION
 test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan pad-table-placed \
   strap-vias-placed scan-sim bist-sim
