@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/netsim.mk
 -include tools/handoff.mk
 include tools/mutants.mk
+include tools/macro_timing.mk
 
 # MODEL AND CASES
 model-test:

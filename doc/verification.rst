@@ -58,8 +58,9 @@ words. The workload keeps its real rate. The twelve runs took 63.7 s in the sign
 which shared the machine with other jobs, against an aim of 40 s. They took 44 s in the release
 sign-off run (run 017) and 40 to 53 s in other runs, with the machine's load.
 
-Separate simulations: the four-state check of the RTL (``make xcheck``), and the scan-shift and
-self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``).
+Separate simulations: the four-state check of the RTL (``make xcheck``), the scan-shift and
+self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``), and the decode
+counters timed at the SRAM pins (``make macro-timing``, section Decode counters at the SRAM pins).
 
 Coverage
 --------
@@ -213,6 +214,49 @@ random start states and from all ones. All of them passed in every whole sign-of
 last. The scan-shift and self-test simulations pass on the final netlist of run 021 too
 (``make final-scan-sim``, ``make final-bist-sim``).
 
+Decode counters at the SRAM pins
+--------------------------------
+
+``PRIOR_LATENCY`` and ``PASS_CYCLES`` come from counters inside the decode sequencer, which a
+restructured sequencer could move without changing any record. ``tb/macro_timing_tb.sv`` therefore
+times both at the SRAM pins (``A_CLK``, ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` of the six bin
+banks and the prior memory) while two packets with a wrong CRC each run four passes, SF7 at rate
+4/8 in two blocks and SF9 at rate 4/6 in three. The loop of a block runs from the cycle of its last
+bin read through the cycle of the write of its last prior word (SF b + SF - 1), and a pass from
+its first bin read through its last, both ends included. The sequencer starts its counts at the
+read request, a register ahead of the bank pins, so they must equal these figures exactly. On
+every block the loop must equal the sequencer's
+``latency`` of that block's parity and stay within 30 cycles, and on every pass ``pass_cycles``
+and ``pass_symbols`` must grow by the pass's figure and symbol count and stay still between
+passes. After each packet ``PASS_CYCLES``, ``PASS_SYMBOLS``, ``PASS_COUNT`` and ``PRIOR_LATENCY``,
+read over SPI, must match the sums, the passes and the longest loop. The run
+fails on a block that is never closed, a pass missing, an access out of order or not clocked, and
+after 6 ms of simulated time. ``make macro-timing`` runs it on the RTL,
+``make macro-timing-netlist`` on a flat netlist through probes that
+``scripts/macro_timing_probes.py`` writes, and ``make macro-timing-moved`` on two RTL copies with
+the loop count's start and the pass count's end each moved a cycle late
+(``tb/macro_timing_edits.toml``), where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, RTL and synthesized netlist
+     - SF7, 4/8
+     - SF9, 4/6
+   * - loop of every block
+     - 21 cycles
+     - 23 cycles
+   * - pass
+     - 255 cycles, 16 symbols
+     - 1,151 cycles, 18 symbols
+
+At 8 lanes a pass ends a cycle before its last symbol's final group, so an SF9 pass of n symbols
+takes 64n - 1 cycles. The check takes the order of bin reads and prior writes from the RTL,
+because the plan does not give it. It does not cover the full store of the workload, packets of
+more than three blocks, or bin reads that meet log-magnitude writes, since no samples arrive
+during these decodes. Copies at 16 and 32 lanes passed when run by hand, but the moved-counter
+edits move nothing there.
+
 Own checks on bad inputs
 ------------------------
 
@@ -265,6 +309,20 @@ the read-back of the hand-off views.
      - ``FLW-0989 SRAM inputs under 0.12 ns of hold after round 1 that are not listed: 4`` and
        ``... not listed: 54``, each naming the inputs with ``FLW-0981``; ``FLW-0989 unreadable line
        in ...``, ``... times no SRAM input``, ``no slack file ...`` (run 020)
+   * - decode counters at the SRAM pins (``make macro-timing``)
+     - copies of the RTL with the loop count started and the pass count ended a cycle late; one
+       with the prior memory's clock gate shut for the write of word 13; one that drops each
+       block's closing write; a 0.5 ms time-out
+     - ``loop of 21 cycles at the pins, latency[0] reads 20``, ``255 cycles at the pins,
+       pass_cycles grew by 256``, ``u_prior_mem had A_MEN high in cycle 54167 without an A_CLK
+       edge``, ``SF7: 0 blocks closed by a prior write, expected 8``, ``MACRO TIMING FAIL:
+       time-out``, each exit 1
+   * - netlist probes (``scripts/macro_timing_probes.py``) and moved-counter verdict
+       (``make macro-timing-moved``)
+     - a netlist without the flop of ``latency[1][5]``; a probe include with ``latency[0][0]``
+       taken from ``latency[1][0]``; an edit list with a copy that changes only a comment
+     - ``bits [0, 1, 2, 3, 4, 6, 7], expected 0 to 7``, exit 1; ``loop of 21 cycles at the pins,
+       latency[0] reads 20``; ``the testbench passed``, ``MACRO TIMING MOVED COUNTERS FAIL``
    * - mutant comparison (``make mutant-compare``)
      - a mutant edit whose text is not found, one whose text is found twice, and a control whose
        edit changes nothing
