@@ -82,25 +82,42 @@ module bin_store #(
   assign write_addr = entry_addr[next_ptr];
   assign write_go   = (waiting != 2'd0) && !read_use[write_bank];
 
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (wr_valid && (tail_ptr == 1'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data[entry]  <= '0;
+        entry_bank[entry]  <= '0;
+        entry_addr[entry]  <= '0;
+        entry_final[entry] <= 1'b0;
+        entry_id[entry]    <= '0;
+      end else begin
+        entry_data[entry]  <= wr_data;
+        entry_bank[entry]  <= {wr_slot[6:5], wr_word[0]};
+        entry_addr[entry]  <= {wr_slot[4:0], wr_word[4:1]};
+        entry_final[entry] <= wr_final;
+        entry_id[entry]    <= wr_id;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_data  <= '0;
-      entry_bank  <= '0;
-      entry_addr  <= '0;
-      entry_final <= '0;
-      entry_id    <= '0;
       head_ptr    <= 1'b0;
       tail_ptr    <= 1'b0;
       entry_count <= '0;
       issuing     <= 1'b0;
     end else begin
       if (wr_valid) begin
-        entry_data[tail_ptr]  <= wr_data;
-        entry_bank[tail_ptr]  <= {wr_slot[6:5], wr_word[0]};
-        entry_addr[tail_ptr]  <= {wr_slot[4:0], wr_word[4:1]};
-        entry_final[tail_ptr] <= wr_final;
-        entry_id[tail_ptr]    <= wr_id;
-        tail_ptr              <= !tail_ptr;
+        tail_ptr <= !tail_ptr;
       end
       if (issuing) begin
         head_ptr <= !head_ptr;
@@ -121,21 +138,30 @@ module bin_store #(
   end
 
   // BANK PORTS
+  // A cycle carries at most one read and one write, to different banks, so two address
+  // registers serve all six banks and bank_we picks between them.
+  logic [5:0] bank_write;
+  logic [8:0] bank_read_addr;
+  logic [8:0] bank_write_addr;
+
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      bank_write[bank] = write_go && (write_bank == 3'(bank));
+      bank_addr[bank]  = bank_we[bank] ? bank_write_addr : bank_read_addr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_en   <= '0;
-      bank_we   <= '0;
-      bank_addr <= '0;
+      bank_en         <= '0;
+      bank_we         <= '0;
+      bank_read_addr  <= '0;
+      bank_write_addr <= '0;
     end else begin
-      for (int bank = 0; bank < 6; bank++) begin
-        bank_en[bank] <= read_use[bank] || (write_go && (write_bank == 3'(bank)));
-        bank_we[bank] <= write_go && (write_bank == 3'(bank));
-        if (read_use[bank]) begin
-          bank_addr[bank] <= read_addr;
-        end else if (write_go && (write_bank == 3'(bank))) begin
-          bank_addr[bank] <= write_addr;
-        end
-      end
+      bank_en         <= read_use[5:0] | bank_write;
+      bank_we         <= bank_write;
+      bank_read_addr  <= read_addr;
+      bank_write_addr <= write_addr;
     end
   end
 

@@ -73,8 +73,10 @@ module bin_store_manager (
   logic [7:0]      free_pending;   // slots and descriptor to be returned
 
   // SLOT TABLE
+  // A chain runs upwards, so each link is kept as the count of slots that it skips. Row s then
+  // needs bits for 95 - s values only, and rows 94 and 95 need none.
   logic [SLOTS-1:0]      slot_free;
-  logic [SLOTS-1:0][6:0] next_slot;
+  logic [SLOTS-1:0][6:0] link_gap;      // rows widened with zeros for the read port
   logic [6:0]            free_count;
   logic [3:0][6:0]       channel_slot;  // slot of the channel's next data symbol
 
@@ -90,7 +92,8 @@ module bin_store_manager (
   logic [6:0] engine_slot;   // slot linked last, or slot to free next
   logic [6:0] engine_left;
   logic       engine_first;
-  logic       engine_wait;   // search result not yet fresh
+  logic [6:0] scan_slot;     // slot that the allocation looks at
+  logic       alloc_taken;   // engine_slot was taken in the cycle before
 
   // WINDOW CONTEXT
   logic       context_active;
@@ -99,31 +102,15 @@ module bin_store_manager (
   logic [2:0] context_id;
   logic [1:0] context_chan;
   logic [6:0] context_slot;
-  logic       advance;       // move the channel to its next slot this cycle
+  logic       advance;       // the channel still has to move to its next slot
 
-  // SEARCHES
-  // The lowest free slot is registered, so an allocation step waits one cycle after the
-  // previous one for the search to see the cleared bit.
-  logic [6:0] lowest_free;
-  logic [6:0] first_free;
+  // LINK HOLD
+  logic       link_valid;
+  logic [6:0] link_hold_slot;
+  logic [6:0] link_hold;     // next slot after link_hold_slot
+
+  // NEXT JOBS
   logic [2:0] start_id;     // next job of the engine, allocations first
-
-  always_comb begin
-    lowest_free = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_free[slot]) begin
-        lowest_free = 7'(slot);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_free <= '0;
-    end else begin
-      first_free <= lowest_free;
-    end
-  end
 
   always_comb begin
     desc_next = '0;
@@ -151,43 +138,67 @@ module bin_store_manager (
     end
   end
 
-  // CHAIN READ PORTS
-  // The channel advance and the free walk share one read port; the walk waits a cycle
-  // when a window needs it.
-  logic [6:0] chain_addr;
-  logic [6:0] chain_next;
-  logic       alloc_step;
-  logic       free_step;
+  // CHAIN READ PORT
+  // The decoder, the channel advance and the free walk share one read port. The decoder takes
+  // it whenever link_slot differs from the slot held in link_hold, so link_next still follows
+  // link_slot in the same cycle, and the advance and the walk wait for a free cycle.
+  logic [6:0]   chain_addr;
+  logic [6:0]   chain_next;
+  logic         link_read;
+  logic         link_write;
+  logic         advance_step;
+  logic         alloc_step;
+  logic         free_step;
+  logic [127:0] scan_free;  // slot_free padded to the reach of scan_slot
 
-  assign chain_addr = advance ? context_slot : engine_slot;
-  assign chain_next = (chain_addr < 7'(SLOTS)) ? next_slot[chain_addr] : '0;
-  assign alloc_step = (engine == ENGINE_ALLOC) && !engine_wait;
-  assign free_step  = (engine == ENGINE_FREE) && !advance;
+  assign link_read    = !link_valid || (link_slot != link_hold_slot);
+  assign chain_addr   = link_read ? link_slot : (advance ? context_slot : engine_slot);
+  assign chain_next   = (chain_addr < 7'(SLOTS)) ? chain_addr + 7'd1 + link_gap[chain_addr] : '0;
+  assign link_next    = link_read ? chain_next : link_hold;
+  assign advance_step = advance && !link_read;
+  assign scan_free    = 128'(slot_free);
+  assign alloc_step   = (engine == ENGINE_ALLOC) && scan_free[scan_slot];
+  assign link_write   = alloc_step && !engine_first;
+  assign free_step    = (engine == ENGINE_FREE) && !link_read && !advance;
 
-  assign link_next = (link_slot < 7'(SLOTS)) ? next_slot[link_slot] : '0;
+  // LINK HOLD REGISTERS
+  // A link written into the held slot clears link_valid, so the hold never serves a stale link.
+  logic link_clk;
+
+  clock_gate u_link_gate (
+    .clk     (clk),
+    .enable  (link_read),
+    .scan_en (scan_en),
+    .gclk    (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_hold_slot <= '0;
+      link_hold      <= '0;
+    end else begin
+      link_hold_slot <= link_slot;
+      link_hold      <= chain_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= !(link_write && (engine_slot == (link_read ? link_slot : link_hold_slot)));
+    end
+  end
 
   // DESCRIPTORS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_busy     <= '0;
-      desc_chan     <= '0;
-      desc_sf       <= '0;
-      desc_cr       <= '0;
-      desc_length   <= '0;
-      desc_symbols  <= '0;
-      desc_first    <= '0;
-      desc_cfo      <= '0;
       alloc_pending <= '0;
       free_pending  <= '0;
     end else begin
       if (lock_valid) begin
         desc_busy[lock_id]     <= 1'b1;
-        desc_chan[lock_id]     <= lock_chan;
-        desc_sf[lock_id]       <= lock_sf;
-        desc_cr[lock_id]       <= lock_cr;
-        desc_length[lock_id]   <= lock_length;
-        desc_symbols[lock_id]  <= lock_symbols;
-        desc_cfo[lock_id]      <= lock_cfo;
         alloc_pending[lock_id] <= 1'b1;
       end
 
@@ -197,10 +208,6 @@ module bin_store_manager (
         end else if (free_pending != '0) begin
           free_pending[start_id] <= 1'b0;
         end
-      end
-
-      if (alloc_step && engine_first) begin
-        desc_first[engine_id] <= first_free;
       end
 
       if (free_step && (engine_left == 7'd1)) begin
@@ -216,9 +223,55 @@ module bin_store_manager (
     end
   end
 
+  for (genvar id = 0; id < 8; id++) begin : g_desc
+    logic desc_clk;
+    logic first_clk;
+
+    clock_gate u_desc_gate (
+      .clk     (clk),
+      .enable  (lock_valid && (lock_id == 3'(id))),
+      .scan_en (scan_en),
+      .gclk    (desc_clk)
+    );
+
+    always_ff @(posedge desc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_chan[id]    <= '0;
+        desc_sf[id]      <= '0;
+        desc_cr[id]      <= '0;
+        desc_length[id]  <= '0;
+        desc_symbols[id] <= '0;
+        desc_cfo[id]     <= '0;
+      end else begin
+        desc_chan[id]    <= lock_chan;
+        desc_sf[id]      <= lock_sf;
+        desc_cr[id]      <= lock_cr;
+        desc_length[id]  <= lock_length;
+        desc_symbols[id] <= lock_symbols;
+        desc_cfo[id]     <= lock_cfo;
+      end
+    end
+
+    clock_gate u_first_gate (
+      .clk     (clk),
+      .enable  (alloc_step && engine_first && (engine_id == 3'(id))),
+      .scan_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_first[id] <= '0;
+      end else begin
+        desc_first[id] <= scan_slot;
+      end
+    end
+  end
+
   // ENGINE
   // Locks are linked before any free walk starts, so a packet aborted right after its lock
-  // is walked over a complete chain.
+  // is walked over a complete chain. An allocation scans the slots upwards and takes every
+  // free one it meets, so each chain runs in ascending slot order.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine       <= ENGINE_IDLE;
@@ -226,15 +279,17 @@ module bin_store_manager (
       engine_slot  <= '0;
       engine_left  <= '0;
       engine_first <= 1'b0;
-      engine_wait  <= 1'b0;
+      scan_slot    <= '0;
+      alloc_taken  <= 1'b0;
     end else begin
-      engine_wait <= alloc_step;
+      alloc_taken <= alloc_step;
       case (engine)
         ENGINE_IDLE: begin
           engine_id    <= start_id;
           engine_slot  <= desc_first[start_id];
           engine_left  <= desc_symbols[start_id];
           engine_first <= 1'b1;
+          scan_slot    <= '0;
           if (alloc_pending != '0) begin
             engine <= ENGINE_ALLOC;
           end else if (free_pending != '0) begin
@@ -243,8 +298,9 @@ module bin_store_manager (
         end
 
         ENGINE_ALLOC: begin
+          scan_slot <= scan_slot + 7'd1;
           if (alloc_step) begin
-            engine_slot  <= first_free;
+            engine_slot  <= scan_slot;
             engine_first <= 1'b0;
             engine_left  <= engine_left - 7'd1;
             if (engine_left == 7'd1) begin
@@ -267,30 +323,78 @@ module bin_store_manager (
   end
 
   // SLOTS
+  // A taken slot is marked one cycle late, at engine_slot, so that one decoder serves the
+  // link rows, the walk and the allocation. The scan has moved past it by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_free    <= '1;
-      next_slot    <= '0;
-      free_count   <= 7'(SLOTS);
-      channel_slot <= '0;
+      slot_free  <= '1;
+      free_count <= 7'(SLOTS);
     end else begin
       free_count <= free_count - (lock_valid ? lock_symbols : 7'd0) + {6'd0, free_step};
 
-      if (alloc_step) begin
-        slot_free[first_free] <= 1'b0;
-        if (engine_first) begin
-          channel_slot[desc_chan[engine_id]] <= first_free;
-        end else begin
-          next_slot[engine_slot] <= first_free;
-        end
+      if (alloc_taken) begin
+        slot_free[engine_slot] <= 1'b0;
       end
 
       if (free_step) begin
         slot_free[engine_slot] <= 1'b1;
       end
+    end
+  end
 
-      if (advance) begin
-        channel_slot[context_chan] <= chain_next;
+  logic [6:0] scan_gap;
+
+  assign scan_gap = scan_slot - engine_slot - 7'd1;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_link
+    if (slot < SLOTS - 2) begin : g_row
+      localparam int WIDTH = $clog2(SLOTS - 1 - slot);
+
+      logic             row_clk;
+      logic [WIDTH-1:0] gap;
+
+      clock_gate u_row_gate (
+        .clk     (clk),
+        .enable  (link_write && (engine_slot == 7'(slot))),
+        .scan_en (scan_en),
+        .gclk    (row_clk)
+      );
+
+      always_ff @(posedge row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          gap <= '0;
+        end else begin
+          gap <= scan_gap[WIDTH-1:0];
+        end
+      end
+
+      assign link_gap[slot] = 7'(gap);
+    end else begin : g_fixed
+      assign link_gap[slot] = '0;
+    end
+  end
+
+  // CHANNEL SLOTS
+  for (genvar chan = 0; chan < 4; chan++) begin : g_channel
+    logic channel_clk;
+    logic channel_first;
+    logic channel_advance;
+
+    assign channel_first   = alloc_step && engine_first && (desc_chan[engine_id] == 2'(chan));
+    assign channel_advance = advance_step && (context_chan == 2'(chan));
+
+    clock_gate u_channel_gate (
+      .clk     (clk),
+      .enable  (channel_first || channel_advance),
+      .scan_en (scan_en),
+      .gclk    (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_slot[chan] <= '0;
+      end else begin
+        channel_slot[chan] <= channel_advance ? chain_next : scan_slot;
       end
     end
   end
@@ -308,24 +412,44 @@ module bin_store_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_active <= 1'b0;
-      context_store  <= 1'b0;
-      context_final  <= 1'b0;
-      context_id     <= '0;
-      context_chan   <= '0;
-      context_slot   <= '0;
       advance        <= 1'b0;
     end else begin
-      advance <= window_valid && window_store;
       if (window_valid) begin
         context_active <= 1'b1;
-        context_store  <= window_store;
-        context_final  <= window_final;
-        context_id     <= window_id;
-        context_chan   <= window_chan;
-        context_slot   <= channel_slot[window_chan];
       end else if (bin_valid && bin_ready && bin_last) begin
         context_active <= 1'b0;
       end
+
+      if (window_valid && window_store) begin
+        advance <= 1'b1;
+      end else if (advance_step) begin
+        advance <= 1'b0;
+      end
+    end
+  end
+
+  logic context_clk;
+
+  clock_gate u_context_gate (
+    .clk     (clk),
+    .enable  (window_valid),
+    .scan_en (scan_en),
+    .gclk    (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_store <= 1'b0;
+      context_final <= 1'b0;
+      context_id    <= '0;
+      context_chan  <= '0;
+      context_slot  <= '0;
+    end else begin
+      context_store <= window_store;
+      context_final <= window_final;
+      context_id    <= window_id;
+      context_chan  <= window_chan;
+      context_slot  <= channel_slot[window_chan];
     end
   end
 
@@ -375,7 +499,7 @@ module bin_store_manager (
     !lock_valid || (!desc_busy[lock_id] && (lock_symbols != 7'd0) && (lock_symbols <= free_count)));
 
   alloc_finds_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    !alloc_step || (slot_free != '0));
+    (engine != ENGINE_ALLOC) || (scan_slot < 7'(SLOTS)));
 
   free_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     free_count <= 7'(SLOTS));
@@ -388,6 +512,9 @@ module bin_store_manager (
 
   window_after_bins: assert property (@(posedge clk) disable iff (!rst_n)
     !window_valid || !context_active);
+
+  window_after_advance: assert property (@(posedge clk) disable iff (!rst_n)
+    !window_valid || !advance);
 
   queue_not_full: assert property (@(posedge clk) disable iff (!rst_n)
     !done_valid || (queue_count != 4'd8) || queue_pop);

@@ -62,6 +62,13 @@ module bist_sequencer (
   assign last_op_here = ~two_ops | second_op;
   assign last_address = descending ? (address == 9'd0) : (address == 9'd511);
 
+  // The collars see the last read one cycle late and compare two cycles after it.
+  logic launch;
+  logic finish;
+
+  assign launch = !bist_busy && start;
+  assign finish = bist_busy && !marching && (drain == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_busy   <= 1'b0;
@@ -72,9 +79,6 @@ module bist_sequencer (
       address     <= '0;
       drain       <= '0;
       bist_clear  <= 1'b0;
-      bist_done   <= 1'b0;
-      bist_fail   <= 1'b0;
-      bist_map    <= '0;
       ev_bist_end <= 1'b0;
     end else begin
       bist_clear  <= 1'b0;
@@ -89,9 +93,6 @@ module bist_sequencer (
           address    <= '0;
           drain      <= '0;
           bist_clear <= 1'b1;
-          bist_done  <= 1'b0;
-          bist_fail  <= 1'b0;
-          bist_map   <= '0;
         end
       end else if (marching) begin
         second_op <= two_ops & ~second_op;
@@ -106,19 +107,43 @@ module bist_sequencer (
           end
         end
       end else begin
-        // The collars see the last read one cycle late and compare two cycles after it.
         drain <= drain + 2'd1;
         if (drain == 2'd1) begin
           bist_hold <= 1'b0;
         end
-        if (drain == 2'd3) begin
+        if (finish) begin
           bist_busy   <= 1'b0;
-          bist_done   <= 1'b1;
-          bist_fail   <= |collar_fail;
-          bist_map    <= collar_fail;
           ev_bist_end <= 1'b1;
         end
       end
+    end
+  end
+
+  // RESULTS
+  // The gate also opens while rst_n is low, so that the reset value is loaded on a clock edge
+  // even where a simulator misses the reset edge at time zero.
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (launch || finish || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bist_map  <= '0;
+    end else if (launch) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+      bist_map  <= '0;
+    end else begin
+      bist_done <= 1'b1;
+      bist_fail <= |collar_fail;
+      bist_map  <= collar_fail;
     end
   end
 

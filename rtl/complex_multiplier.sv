@@ -1,9 +1,11 @@
-// Q1.15 complex multiply with rounding and saturation, one product a cycle, four cycles of latency.
+// Q1.15 complex multiply with rounding and saturation on 12 x 16-bit arrays, three cycles of latency.
 module complex_multiplier (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
+  input  logic        wide,         // 16-bit a over two cycles
+  input  logic        upper,        // second cycle of a wide product
   input  logic [15:0] a_re,
   input  logic [15:0] a_im,
   input  logic [15:0] w_re,
@@ -12,81 +14,139 @@ module complex_multiplier (
   output logic [15:0] p_im
 );
 
+  // CLOCK GATES
+  logic pipe_clk;
+  logic twiddle_clk;
+  logic lower_clk;
+  logic result_clk;
+  logic twiddle_load;
+  logic lower_load;
+  logic result_load;
+  logic lower_p;
+
+  assign twiddle_load = enable && !(wide && upper);
+  assign lower_load   = enable && lower_p;
+  assign result_load  = enable && !lower_p;
+
+  clock_gate u_pipe_gate (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(pipe_clk));
+  clock_gate u_twiddle_gate (.clk(clk), .enable(twiddle_load), .scan_en(scan_en), .gclk(twiddle_clk));
+  clock_gate u_lower_gate (.clk(clk), .enable(lower_load), .scan_en(scan_en), .gclk(lower_clk));
+  clock_gate u_result_gate (.clk(clk), .enable(result_load), .scan_en(scan_en), .gclk(result_clk));
+
   // OPERANDS
-  logic signed [15:0] a_re_q;
-  logic signed [15:0] a_im_q;
+  // A sample has 12 bits and takes one cycle. A butterfly difference has 16 and takes two: bits
+  // 10 to 0 as an unsigned part, then bits 15 to 11, which the sum stage weighs by 2^11.
+  logic signed [11:0] a_re_q;
+  logic signed [11:0] a_im_q;
   logic signed [15:0] w_re_q;
   logic signed [15:0] w_im_q;
+  logic               lower_q;
+  logic               upper_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  function automatic logic [11:0] operand_part(input logic [15:0] value,
+                                               input logic        split,
+                                               input logic        high);
+    if (!split) begin
+      operand_part = value[11:0];
+    end else if (high) begin
+      operand_part = {{7{value[15]}}, value[15:11]};
+    end else begin
+      operand_part = {1'b0, value[10:0]};
+    end
+  endfunction
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_re_q <= '0;
-      a_im_q <= '0;
+      a_re_q  <= '0;
+      a_im_q  <= '0;
+      lower_q <= 1'b0;
+      upper_q <= 1'b0;
+    end else begin
+      a_re_q  <= operand_part(a_re, wide, upper);
+      a_im_q  <= operand_part(a_im, wide, upper);
+      lower_q <= wide && !upper;
+      upper_q <= wide && upper;
+    end
+  end
+
+  always_ff @(posedge twiddle_clk or negedge rst_n) begin
+    if (!rst_n) begin
       w_re_q <= '0;
       w_im_q <= '0;
-    end else if (enable) begin
-      a_re_q <= a_re;
-      a_im_q <= a_im;
+    end else begin
       w_re_q <= w_re;
       w_im_q <= w_im;
     end
   end
 
-  // PARTIAL PRODUCTS
-  // Each 16 x 16 product is split on the twiddle's byte boundary, so that one stage holds
-  // sums of 16 x 8 products: the signed high bytes and the unsigned low bytes.
-  logic signed [24:0] re_high;
-  logic signed [24:0] re_low;
-  logic signed [24:0] im_high;
-  logic signed [24:0] im_low;
+  // PRODUCTS
+  // The four products are registered apart, and their sums are formed in the next stage, to
+  // keep the arrays alone in this cycle.
+  logic signed [27:0] re_re;
+  logic signed [27:0] im_im;
+  logic signed [27:0] re_im;
+  logic signed [27:0] im_re;
+  logic               upper_p;
 
-  function automatic logic signed [24:0] times_high(input logic signed [15:0] a,
-                                                   input logic signed [7:0] w_high);
-    times_high = a * w_high;
-  endfunction
-
-  function automatic logic signed [24:0] times_low(input logic signed [15:0] a,
-                                                  input logic [7:0] w_low);
-    logic signed [8:0] w_positive;
-    w_positive = {1'b0, w_low};
-    times_low  = a * w_positive;
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_high <= '0;
-      re_low  <= '0;
-      im_high <= '0;
-      im_low  <= '0;
-    end else if (enable) begin
-      re_high <= times_high(a_re_q, w_re_q[15:8]) - times_high(a_im_q, w_im_q[15:8]);
-      re_low  <= times_low(a_re_q, w_re_q[7:0]) - times_low(a_im_q, w_im_q[7:0]);
-      im_high <= times_high(a_re_q, w_im_q[15:8]) + times_high(a_im_q, w_re_q[15:8]);
-      im_low  <= times_low(a_re_q, w_im_q[7:0]) + times_low(a_im_q, w_re_q[7:0]);
+      re_re   <= '0;
+      im_im   <= '0;
+      re_im   <= '0;
+      im_re   <= '0;
+      lower_p <= 1'b0;
+      upper_p <= 1'b0;
+    end else begin
+      re_re   <= a_re_q * w_re_q;
+      im_im   <= a_im_q * w_im_q;
+      re_im   <= a_re_q * w_im_q;
+      im_re   <= a_im_q * w_re_q;
+      lower_p <= lower_q;
+      upper_p <= upper_q;
     end
   end
 
   // SUMS
-  // Only bits 32 to 15 of the 33-bit sums are kept, which is the shift by 15.
-  logic signed [32:0] re_sum;
-  logic signed [32:0] im_sum;
+  // (a + 2^14) >>> 15 with a = 2^11 upper + lower is (upper + ((lower + 2^14) >>> 11)) >>> 4,
+  // so the low part is kept in 18 bits. An upper product is at most 2^19 in magnitude.
+  logic signed [29:0] re_rounded;
+  logic signed [29:0] im_rounded;
+  logic signed [21:0] re_joined;
+  logic signed [21:0] im_joined;
+  logic signed [17:0] re_lower;
+  logic signed [17:0] im_lower;
   logic signed [17:0] re_shifted;
   logic signed [17:0] im_shifted;
 
-  assign re_sum = (33'(re_high) <<< 8) + 33'(re_low) + 33'sd16384;
-  assign im_sum = (33'(im_high) <<< 8) + 33'(im_low) + 33'sd16384;
+  assign re_rounded = 30'(re_re) - 30'(im_im) + 30'sd16384;
+  assign im_rounded = 30'(re_im) + 30'(im_re) + 30'sd16384;
+  assign re_joined  = 22'(re_re) - 22'(im_im) + 22'(re_lower);
+  assign im_joined  = 22'(re_im) + 22'(im_re) + 22'(im_lower);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lower_clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_shifted <= '0;
-      im_shifted <= '0;
-    end else if (enable) begin
-      re_shifted <= re_sum[32:15];
-      im_shifted <= im_sum[32:15];
+      re_lower <= '0;
+      im_lower <= '0;
+    end else begin
+      re_lower <= re_rounded[28:11];
+      im_lower <= im_rounded[28:11];
     end
   end
 
-  // ROUND AND SATURATE
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      re_shifted <= '0;
+      im_shifted <= '0;
+    end else if (upper_p) begin
+      re_shifted <= re_joined[21:4];
+      im_shifted <= im_joined[21:4];
+    end else begin
+      re_shifted <= 18'(signed'(re_rounded[29:15]));
+      im_shifted <= 18'(signed'(im_rounded[29:15]));
+    end
+  end
+
+  // SATURATE
   function automatic logic [15:0] saturate(input logic signed [17:0] shifted);
     if (shifted > 18'sd32767) begin
       saturate = 16'h7fff;
@@ -97,14 +157,7 @@ module complex_multiplier (
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p_re <= '0;
-      p_im <= '0;
-    end else if (enable) begin
-      p_re <= saturate(re_shifted);
-      p_im <= saturate(im_shifted);
-    end
-  end
+  assign p_re = saturate(re_shifted);
+  assign p_im = saturate(im_shifted);
 
 endmodule

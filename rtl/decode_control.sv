@@ -177,11 +177,24 @@ module decode_control #(
     end
   end
 
+  logic prefetch_clk;
+
+  clock_gate u_prefetch_gate (.clk(clk), .enable(prefetch_start), .scan_en(scan_en),
+                              .gclk(prefetch_clk));
+
+  always_ff @(posedge prefetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_parity <= 1'b0;
+      prefetch_base   <= '0;
+    end else begin
+      prefetch_parity <= prefetch_start_parity;
+      prefetch_base   <= prefetch_start_base;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_active   <= 1'b0;
-      prefetch_parity   <= 1'b0;
-      prefetch_base     <= '0;
       prefetch_codeword <= '0;
       prefetch_tag[0]   <= '0;
       prefetch_tag[1]   <= '0;
@@ -189,8 +202,6 @@ module decode_control #(
     end else begin
       if (prefetch_start) begin
         prefetch_active   <= 1'b1;
-        prefetch_parity   <= prefetch_start_parity;
-        prefetch_base     <= prefetch_start_base;
         prefetch_codeword <= '0;
       end else if (pf_read) begin
         prefetch_active   <= (prefetch_codeword != sf - 4'd1);
@@ -213,26 +224,77 @@ module decode_control #(
   assign pf_parity   = prefetch_tag[1][4];
   assign pf_codeword = prefetch_tag[1][3:0];
 
+  // PACKET PARAMETERS
+  logic accept;
+  logic packet_clk;
+
+  assign accept = (state == IDLE) && pkt_valid && pkt_ready;
+
+  clock_gate u_packet_gate (.clk(clk), .enable(accept), .scan_en(scan_en), .gclk(packet_clk));
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_id  <= '0;
+      channel    <= '0;
+      sf_code    <= '0;
+      cr_code    <= '0;
+      length     <= '0;
+      symbols    <= '0;
+      first_slot <= '0;
+      cfo        <= '0;
+    end else begin
+      packet_id  <= pkt_id;
+      channel    <= pkt_chan;
+      sf_code    <= pkt_sf;
+      cr_code    <= pkt_cr;
+      length     <= pkt_length;
+      symbols    <= pkt_symbols;
+      first_slot <= pkt_first_slot;
+      cfo        <= pkt_cfo;
+    end
+  end
+
+  // PASS POSITION
+  logic position_clk;
+
+  clock_gate u_position_gate (.clk(clk), .enable((state == SETUP) || go), .scan_en(scan_en),
+                              .gclk(position_clk));
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group        <= '0;
+      symbol       <= '0;
+      symbol_count <= '0;
+      parity       <= 1'b0;
+      block_base   <= '0;
+      current_slot <= '0;
+    end else if (state == SETUP) begin
+      group        <= '0;
+      symbol       <= '0;
+      symbol_count <= '0;
+      parity       <= 1'b0;
+      block_base   <= '0;
+      current_slot <= first_slot;
+    end else begin
+      group <= symbol_end ? 6'd0 : group + 6'd1;
+      if (symbol_end) begin
+        symbol       <= block_end ? 3'd0 : symbol + 3'd1;
+        symbol_count <= symbol_count + 7'd1;
+        current_slot <= next_slot;
+      end
+      if (block_end) begin
+        parity     <= ~parity;
+        block_base <= block_base + 9'(sf);
+      end
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awake          <= 1'b0;
       state          <= IDLE;
-      packet_id      <= '0;
-      channel        <= '0;
-      sf_code        <= '0;
-      cr_code        <= '0;
-      length         <= '0;
-      symbols        <= '0;
-      first_slot     <= '0;
-      cfo            <= '0;
       passes         <= '0;
-      group          <= '0;
-      symbol         <= '0;
-      symbol_count   <= '0;
-      parity         <= 1'b0;
-      block_base     <= '0;
-      current_slot   <= '0;
       next_slot      <= '0;
       finish         <= 1'b0;
       pkt_done       <= 1'b0;
@@ -252,16 +314,8 @@ module decode_control #(
 
       case (state)
         IDLE: begin
-          if (pkt_valid && pkt_ready) begin
-            packet_id  <= pkt_id;
-            channel    <= pkt_chan;
-            sf_code    <= pkt_sf;
-            cr_code    <= pkt_cr;
-            length     <= pkt_length;
-            symbols    <= pkt_symbols;
-            first_slot <= pkt_first_slot;
-            cfo        <= pkt_cfo;
-            state      <= CHECK;
+          if (accept) begin
+            state <= CHECK;
           end
         end
         CHECK: begin
@@ -276,29 +330,11 @@ module decode_control #(
           end
         end
         SETUP: begin
-          group        <= '0;
-          symbol       <= '0;
-          symbol_count <= '0;
-          parity       <= 1'b0;
-          block_base   <= '0;
-          current_slot <= first_slot;
-          state        <= RUN;
+          state <= RUN;
         end
         RUN: begin
-          if (go) begin
-            group <= symbol_end ? 6'd0 : group + 6'd1;
-            if (symbol_end) begin
-              symbol       <= block_end ? 3'd0 : symbol + 3'd1;
-              symbol_count <= symbol_count + 7'd1;
-              current_slot <= next_slot;
-            end
-            if (block_end) begin
-              parity     <= ~parity;
-              block_base <= block_base + 9'(sf);
-            end
-            if (pass_end) begin
-              state <= DRAIN;
-            end
+          if (go && pass_end) begin
+            state <= DRAIN;
           end
         end
         DRAIN: begin
@@ -327,22 +363,40 @@ module decode_control #(
   // PASS MEASUREMENTS
   logic pass_window;
   logic pass_counting;
+  logic cycles_step;
+  logic symbols_step;
+  logic cycles_clk;
+  logic symbols_clk;
 
   assign pass_counting = (go && (symbol_count == 7'd0) && (group == 6'd0)) || pass_window;
+  assign cycles_step   = pass_counting && (pass_cycles != 32'hFFFF_FFFF);
+  assign symbols_step  = go && (group == 6'd0);
+
+  clock_gate u_cycles_gate (.clk(clk), .enable(cycles_step), .scan_en(scan_en), .gclk(cycles_clk));
+  clock_gate u_symbols_gate (.clk(clk), .enable(symbols_step), .scan_en(scan_en),
+                             .gclk(symbols_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_window  <= 1'b0;
-      pass_cycles  <= '0;
-      pass_symbols <= '0;
+      pass_window <= 1'b0;
     end else begin
       pass_window <= pass_counting && !pass_last_read;
-      if (pass_counting && (pass_cycles != 32'hFFFF_FFFF)) begin
-        pass_cycles <= pass_cycles + 32'd1;
-      end
-      if (go && (group == 6'd0)) begin
-        pass_symbols <= pass_symbols + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cycles <= '0;
+    end else begin
+      pass_cycles <= pass_cycles + 32'd1;
+    end
+  end
+
+  always_ff @(posedge symbols_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_symbols <= '0;
+    end else begin
+      pass_symbols <= pass_symbols + 16'd1;
     end
   end
 
@@ -351,27 +405,56 @@ module decode_control #(
   // prior word; two blocks can be in flight at 32 lanes.
   logic [1:0] latency_on;
   logic [7:0] latency [2];
+  logic [1:0] latency_start;
+  logic [1:0] latency_end;
+  logic [1:0] latency_step;
+  logic [1:0] latency_clk;
+  logic       latency_peak;
+  logic       peak_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency_on        <= '0;
-      latency[0]        <= '0;
-      latency[1]        <= '0;
-      prior_latency_max <= '0;
+      latency_on <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (block_last_read && (parity == 1'(p))) begin
+        if (latency_start[p]) begin
           latency_on[p] <= 1'b1;
-          latency[p]    <= 8'd1;
-        end else if (wr_block_last && (wr_parity == 1'(p))) begin
+        end else if (latency_end[p]) begin
           latency_on[p] <= 1'b0;
-        end else if (latency_on[p] && (latency[p] != 8'hFF)) begin
-          latency[p] <= latency[p] + 8'd1;
         end
       end
-      if (wr_block_last && (latency[wr_parity] > prior_latency_max)) begin
-        prior_latency_max <= latency[wr_parity];
+    end
+  end
+
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_latency
+      assign latency_start[p] = block_last_read && (parity == 1'(p));
+      assign latency_end[p]   = wr_block_last && (wr_parity == 1'(p));
+      assign latency_step[p]  = latency_start[p]
+                                || (!latency_end[p] && latency_on[p] && (latency[p] != 8'hFF));
+
+      clock_gate u_latency_gate (.clk(clk), .enable(latency_step[p]), .scan_en(scan_en),
+                                 .gclk(latency_clk[p]));
+
+      always_ff @(posedge latency_clk[p] or negedge rst_n) begin
+        if (!rst_n) begin
+          latency[p] <= '0;
+        end else begin
+          latency[p] <= latency_start[p] ? 8'd1 : latency[p] + 8'd1;
+        end
       end
+    end
+  endgenerate
+
+  assign latency_peak = wr_block_last && (latency[wr_parity] > prior_latency_max);
+
+  clock_gate u_peak_gate (.clk(clk), .enable(latency_peak), .scan_en(scan_en), .gclk(peak_clk));
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_latency_max <= '0;
+    end else begin
+      prior_latency_max <= latency[wr_parity];
     end
   end
 

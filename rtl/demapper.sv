@@ -13,7 +13,7 @@ module demapper #(
   input  logic                          grp_last,        // last group of a symbol
   input  logic [5:0]                    grp_index,
   input  logic [2:0]                    grp_symbol,      // symbol j within its block
-  input  logic                          grp_parity,      // block parity, selects the prior bank
+  input  logic                          grp_parity,      // block parity
   input  logic                          grp_pass_first,
   input  logic                          grp_pass_last,
   // bin words, four cycles after the read
@@ -36,15 +36,19 @@ module demapper #(
   localparam int SUMS   = 1 << LOW;          // prior sums over the fixed bits
   localparam int GROUPS = LANES / 8;         // eight-slot groups of the first tree stage
   localparam int HALVES = (GROUPS > 1) ? GROUPS / 2 : 1;
-  localparam int DEPTH  = 8;                 // read to likelihood stage
+  localparam int DEPTH  = 8;                 // read to likelihood output
 
   typedef logic signed [6:0]  prior_t;
   typedef logic signed [10:0] metric_t;
 
-  localparam metric_t METRIC_MIN = -11'sd1024;
+  // Slots of one group differ only in the metric and the priors of the lane bits, so a
+  // difference of LOCAL bits orders them.
+  localparam int LOCAL = $clog2(16 + 64 * BITS) + 1;
 
   function automatic metric_t max2(input metric_t a, input metric_t b);
-    return (a > b) ? a : b;
+    logic [LOCAL-1:0] difference;
+    difference = LOCAL'(a) - LOCAL'(b);
+    return difference[LOCAL-1] ? b : a;
   endfunction
 
   function automatic logic [5:0] gray6(input logic [5:0] value);
@@ -54,28 +58,6 @@ module demapper #(
   logic [3:0] sf;
 
   assign sf = 4'd7 + {2'b0, sf_code};
-
-  // PRIOR BANKS
-  // Word r of a block is split on arrival: field j goes to row j at bit (r + j) mod SF, so that
-  // a symbol's priors are read out as one row.
-  prior_t bank [2][8][9];
-
-  always_ff @(posedge clk) begin
-    if (pf_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        logic [4:0] column;
-        column = 5'(pf_codeword) + 5'(j);
-        if (column >= 5'(sf)) begin
-          column = column - 5'(sf);
-        end
-        for (int i = 0; i < 9; i++) begin
-          if (column == 5'(i)) begin
-            bank[pf_parity][j][i] <= pf_data[7*j +: 7];
-          end
-        end
-      end
-    end
-  end
 
   // REQUEST PIPELINE
   typedef struct packed {
@@ -87,8 +69,9 @@ module demapper #(
     logic       pass_last;
   } tag_t;
 
-  tag_t tag [1:DEPTH];
-  tag_t tag_in;
+  tag_t       tag [1:DEPTH];
+  tag_t       tag_in;
+  logic [2:0] symbol_pipe [1:3];
 
   assign tag_in = '{valid: grp_valid, first: grp_first, last: grp_last, index: grp_index,
                     pass_first: grp_pass_first, pass_last: grp_pass_last};
@@ -106,92 +89,201 @@ module demapper #(
     end
   end
 
-  // SYMBOL PRIORS
-  prior_t row_request [9];
-  prior_t row_lane [9];
-  prior_t row_final [9];
-
   always_ff @(posedge clk) begin
-    if (grp_valid && grp_first) begin
-      for (int i = 0; i < 9; i++) begin
-        row_request[i] <= (zero_priors || (4'(i) >= sf)) ? 7'sd0 : bank[grp_parity][grp_symbol][i];
+    symbol_pipe[1] <= grp_symbol;
+    symbol_pipe[2] <= symbol_pipe[1];
+    symbol_pipe[3] <= symbol_pipe[2];
+  end
+
+  logic block_start;
+  logic symbol_start;
+
+  assign symbol_start = tag[3].valid && tag[3].first;
+  assign block_start  = symbol_start && (symbol_pipe[3] == 3'd0);
+
+  // PRIOR BANK
+  // Every prefetched word shifts each row one column down, circularly over SF columns, and row j
+  // takes its field at column j - 1 (row 0 at column SF - 1). Once the block's SF words are in,
+  // field j of word r sits at column (r + j) mod SF of row j, so a symbol's priors are one row.
+  prior_t bank [8][9];
+  logic   bank_clk;
+
+  clock_gate u_bank_gate (
+    .clk     (clk),
+    .enable  (pf_valid),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      for (int c = 0; c < 9; c++) begin
+        if ((j == 0) ? (5'(c) + 5'd1 >= 5'(sf)) : (c == j - 1)) begin
+          bank[j][c] <= pf_data[7*j +: 7];
+        end else if ((5'(c) + 5'd1 >= 5'(sf)) || (c == 8)) begin
+          bank[j][c] <= bank[j][0];
+        end else begin
+          bank[j][c] <= bank[j][c + 1];
+        end
       end
+    end
+  end
+
+  // BLOCK ROWS
+  // Rows 1 to 7 are copied when the block's first row is taken, three cycles after its first
+  // group. The first prefetch write of the next block comes at that edge at the earliest, and
+  // the copy still takes the old contents.
+  prior_t bank_block [1:7][9];
+  logic   block_clk;
+
+  clock_gate u_block_gate (
+    .clk     (clk),
+    .enable  (block_start),
+    .scan_en (scan_en),
+    .gclk    (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    for (int j = 1; j < 8; j++) begin
+      bank_block[j] <= bank[j];
+    end
+  end
+
+  // SYMBOL PRIORS
+  // Priors at or above SF are never added, because no gray code of the symbol has those bits.
+  prior_t     row_lane [9];
+  logic [4:0] row_final [9];               // low bits, enough for the extrinsic value
+  logic       row_clk;
+  logic       final_clk;
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (symbol_start),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  prior_t rows [8][9];
+
+  always_comb begin
+    rows[0] = bank[0];
+    for (int j = 1; j < 8; j++) begin
+      rows[j] = bank_block[j];
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      row_lane[i] <= zero_priors ? 7'sd0 : rows[symbol_pipe[3]][i];
+    end
+  end
+
+  clock_gate u_final_gate (
+    .clk     (clk),
+    .enable  (tag[4].valid && tag[4].last),
+    .scan_en (scan_en),
+    .gclk    (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      row_final[i] <= row_lane[i][4:0];
     end
   end
 
   // WORD SUMS
-  // Bit q-1 of gray(k) is the lane's top bit XOR bit 0 of the group index, and the bits above
-  // come from gray(group index), so each half of the lanes gets its own word sum.
+  // Tree slot half b carries gray bit q-1 equal to b, and the bits above are gray(u). The upper
+  // sum changes by one prior from one group to the next, because the groups of a symbol come in
+  // consecutive cycles.
   typedef logic signed [9:0] word_sum_t;
 
-  word_sum_t word_sum_early [2];
-  word_sum_t word_sum_delay [2][2];
   word_sum_t word_sum [2];
 
   always_ff @(posedge clk) begin
-    logic [5:0]         upper;
-    logic signed [10:0] common;
-    upper  = gray6(tag[1].index);
-    common = '0;
-    for (int i = BITS; i < 9; i++) begin
-      common = common + (upper[i-BITS] ? 11'(row_request[i]) : 11'sd0);
+    logic [5:0] code;
+    logic [5:0] lowest;
+    prior_t     step;
+    word_sum_t  upper_sum;
+    code   = gray6(tag[4].index);
+    lowest = tag[4].index & (~tag[4].index + 6'd1);
+    step   = '0;
+    for (int t = 0; t < 9 - BITS; t++) begin
+      step = step | (lowest[t] ? row_lane[BITS + t] : 7'sd0);
     end
-    word_sum_early[0] <= 10'(common + (tag[1].index[0] ? 11'(row_request[LOW]) : 11'sd0));
-    word_sum_early[1] <= 10'(common + (tag[1].index[0] ? 11'sd0 : 11'(row_request[LOW])));
-  end
-
-  // Word sums reach the lanes with their bin word.
-  always_ff @(posedge clk) begin
-    word_sum_delay[0] <= word_sum_early;
-    word_sum_delay[1] <= word_sum_delay[0];
-    word_sum          <= word_sum_delay[1];
+    if (tag[4].first) begin
+      upper_sum = '0;
+    end else if (|(lowest & code)) begin
+      upper_sum = word_sum[0] + 10'(step);
+    end else begin
+      upper_sum = word_sum[0] - 10'(step);
+    end
+    word_sum[0] <= upper_sum;
+    word_sum[1] <= upper_sum + 10'(row_lane[LOW]);
   end
 
   // LOW SUMS
-  // Loaded one cycle ahead of a symbol's first group at the lanes, while the request row
-  // still holds that symbol.
-  typedef logic signed [9:0] low_sum_t;
+  typedef logic signed [6+$clog2(LOW):0] low_sum_t;
 
-  low_sum_t low_sum [SUMS];
+  low_sum_t low_sum [1:SUMS-1];
+  logic     low_clk;
 
-  always_ff @(posedge clk) begin
-    if (tag[4].valid && tag[4].first) begin
-      low_sum_t sum [SUMS];
-      sum[0] = '0;
-      for (int h = 1; h < SUMS; h++) begin
-        int top;
-        top = $clog2(h + 1) - 1;
-        sum[h] = sum[h - (1 << top)] + 10'(row_request[top]);
-      end
-      low_sum  <= sum;
-      row_lane <= row_request;
-    end
-    if (tag[5].valid && tag[5].last) begin
-      row_final <= row_lane;
+  clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (tag[4].valid && tag[4].first),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_sum_t sum [SUMS];
+    sum[0] = '0;
+    for (int h = 1; h < SUMS; h++) begin
+      int top;
+      top = $clog2(h + 1) - 1;
+      sum[h] = sum[h - (1 << top)] + low_sum_t'(row_lane[top]);
+      low_sum[h] <= sum[h];
     end
   end
 
   // BIN WORD
   logic [64*((LANES+15)/16)-1:0] bin_word;
+  logic                          bin_clk;
 
-  always_ff @(posedge clk) begin
-    if (bin_data_valid) begin
-      bin_word <= bin_data;
-    end
+  clock_gate u_bin_gate (
+    .clk     (clk),
+    .enable  (bin_data_valid),
+    .scan_en (scan_en),
+    .gclk    (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    bin_word <= bin_data;
   end
 
   // LANES
   // Lane l holds bin LANES u + l, and tree slot h takes lane l with gray(l) = h.
+  logic [4*LANES-1:0] lane_word;
+  logic [4*LANES-1:0] lane_reversed;
   logic [4*LANES-1:0] lane_bins;
   metric_t            metric [LANES];
 
   generate
     if (LANES == 8) begin : g_half_word
-      assign lane_bins = tag[5].index[0] ? bin_word[63:32] : bin_word[31:0];
+      assign lane_word = tag[5].index[0] ? bin_word[63:32] : bin_word[31:0];
     end else begin : g_full_word
-      assign lane_bins = bin_word;
+      assign lane_word = bin_word;
     end
   endgenerate
+
+  // In odd groups the lanes are taken in reverse order, which flips gray bit q-1 back, so a
+  // tree slot always holds the same value of every bit below q.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_reversed[4*l +: 4] = lane_word[4*(LANES - 1 - l) +: 4];
+    end
+  end
+
+  assign lane_bins = tag[5].index[0] ? lane_reversed : lane_word;
 
   function automatic int lane_of_slot(input int h);
     int l;
@@ -202,17 +294,26 @@ module demapper #(
     return l;
   endfunction
 
-  always_ff @(posedge clk) begin
+  low_sum_t low_offset [SUMS];
+
+  always_comb begin
+    low_offset[0] = '0;
+    for (int h = 1; h < SUMS; h++) begin
+      low_offset[h] = low_sum[h];
+    end
+  end
+
+  always_comb begin
     for (int h = 0; h < LANES; h++) begin
-      metric[h] <= metric_t'({7'b0, lane_bins[4*lane_of_slot(h) +: 4]})
-                   + metric_t'(low_sum[h % SUMS])
-                   + metric_t'(word_sum[h / SUMS]);
+      metric[h] = metric_t'({7'b0, lane_bins[4*lane_of_slot(h) +: 4]})
+                  + metric_t'(low_offset[h % SUMS])
+                  + metric_t'(word_sum[h / SUMS]);
     end
   end
 
   // TREE STAGE 1
   // Each group of eight tree slots gives the maxima over its halves for slot bits 0 to 2
-  // and its overall maximum.
+  // and its overall maximum, in the cycle of the lane sums.
   metric_t group_half [GROUPS][3][2];
   metric_t group_max [GROUPS];
 
@@ -234,7 +335,7 @@ module demapper #(
     end
   end
 
-  // TREE STAGE 2 AND RUNNING MAXIMA
+  // TREE STAGE 2
   metric_t half [BITS][2];
   metric_t total;
 
@@ -283,47 +384,81 @@ module demapper #(
     end
   end
 
-  metric_t running [9][2];
+  // RUNNING MAXIMA
+  // A maximum is written only when the group's value beats it or starts it, so every maximum has
+  // its own gate and no hold path. Side 1 of a bit above the lane bits first appears at group
+  // 2^(i - q), the first index whose gray code has that bit set.
+  metric_t    running [9][2];
+  metric_t    candidate [9][2];
+  logic [1:0] touch [9];
+  logic [1:0] restart [9];
 
-  always_ff @(posedge clk) begin
-    if (tag[7].valid) begin
-      logic [5:0] upper;
-      upper = gray6(tag[7].index);
-      for (int i = 0; i < LOW; i++) begin
-        for (int b = 0; b < 2; b++) begin
-          running[i][b] <= tag[7].first ? half[i][b] : max2(running[i][b], half[i][b]);
-        end
-      end
+  always_comb begin
+    logic [5:0] upper;
+    upper = gray6(tag[6].index);
+    for (int i = 0; i < BITS; i++) begin
       for (int b = 0; b < 2; b++) begin
-        metric_t top;
-        top = half[LOW][b ^ int'(tag[7].index[0])];
-        running[LOW][b] <= tag[7].first ? top : max2(running[LOW][b], top);
+        candidate[i][b] = half[i][b];
+        touch[i][b]     = tag[6].valid;
+        restart[i][b]   = tag[6].first;
       end
-      for (int i = BITS; i < 9; i++) begin
-        for (int b = 0; b < 2; b++) begin
-          if (int'(upper[i-BITS]) == b) begin
-            running[i][b] <= tag[7].first ? total : max2(running[i][b], total);
-          end else if (tag[7].first) begin
-            running[i][b] <= METRIC_MIN;
-          end
-        end
+    end
+    for (int i = BITS; i < 9; i++) begin
+      for (int b = 0; b < 2; b++) begin
+        candidate[i][b] = total;
+        touch[i][b]     = tag[6].valid && (int'(upper[i-BITS]) == b);
       end
+      restart[i][0] = tag[6].first;
+      restart[i][1] = (tag[6].index == 6'(1 << (i - BITS)));
     end
   end
 
-  // LIKELIHOODS
-  always_ff @(posedge clk) begin
-    if (tag[8].valid && tag[8].last) begin
-      for (int i = 0; i < 9; i++) begin
-        logic signed [12:0] extrinsic;
-        extrinsic = 13'(running[i][1]) - 13'(running[i][0]) - 13'(row_final[i]);
-        if (extrinsic > 13'sd63) begin
-          ext_row[7*i +: 7] <= 7'sd63;
-        end else if (extrinsic < -13'sd64) begin
-          ext_row[7*i +: 7] <= -7'sd64;
-        end else begin
-          ext_row[7*i +: 7] <= 7'(extrinsic);
+  generate
+    for (genvar i = 0; i < 9; i++) begin : g_running_bit
+      for (genvar b = 0; b < 2; b++) begin : g_running_side
+        logic running_clk;
+
+        clock_gate u_running_gate (
+          .clk     (clk),
+          .enable  (touch[i][b] && (restart[i][b] || (candidate[i][b] > running[i][b]))),
+          .scan_en (scan_en),
+          .gclk    (running_clk)
+        );
+
+        always_ff @(posedge running_clk) begin
+          running[i][b] <= candidate[i][b];
         end
+      end
+    end
+  endgenerate
+
+  // LIKELIHOODS
+  // For a bit below SF, the best bin on each side has a partner across that bit alone, so the
+  // extrinsic value lies within 15 of zero and five bits of the difference hold it exactly.
+  // Bits at or above SF have no bin on side 1 and always give the saturated -64. The row is
+  // formed a cycle ahead of ext_valid and held, as nothing reads it before then.
+  logic [4:0] extrinsic [9];
+  logic       ext_clk;
+
+  clock_gate u_ext_gate (
+    .clk     (clk),
+    .enable  (tag[7].valid && tag[7].last),
+    .scan_en (scan_en),
+    .gclk    (ext_clk)
+  );
+
+  always_ff @(posedge ext_clk) begin
+    for (int i = 0; i < 9; i++) begin
+      extrinsic[i] <= 5'(running[i][1]) - 5'(running[i][0]) - row_final[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      if (4'(i) >= sf) begin
+        ext_row[7*i +: 7] = -7'sd64;
+      end else begin
+        ext_row[7*i +: 7] = {{2{extrinsic[i][4]}}, extrinsic[i]};
       end
     end
   end
@@ -343,5 +478,23 @@ module demapper #(
   // CHECKS
   bin_data_in_step: assert property (@(posedge clk) disable iff (!rst_n)
     bin_data_valid == (tag[4].valid && ((LANES != 8) || !tag[4].index[0])));
+
+  logic [3:0] pf_expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_expected <= '0;
+    end else if (pf_valid) begin
+      pf_expected <= (pf_codeword == sf - 4'd1) ? 4'd0 : pf_codeword + 4'd1;
+    end
+  end
+
+  prior_words_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    !pf_valid || (pf_codeword == pf_expected));
+
+  bank_copied_before_prefetch: assert property (@(posedge clk) disable iff (!rst_n)
+    !pf_valid || !((grp_valid && grp_first && (grp_symbol == 3'd0))
+                   || (tag[1].valid && tag[1].first && (symbol_pipe[1] == 3'd0))
+                   || (tag[2].valid && tag[2].first && (symbol_pipe[2] == 3'd0))));
 
 endmodule

@@ -41,6 +41,8 @@ module fft_engine (
   output logic [9:0]        osc_phase,
   output logic [15:0]       mul_a_re,
   output logic [15:0]       mul_a_im,
+  output logic              mul_wide,
+  output logic              mul_upper,
   input  logic [15:0]       mul_p_re,
   input  logic [15:0]       mul_p_im,
   output logic              mag_clear,
@@ -245,21 +247,46 @@ module fft_engine (
   assign steal   = wr_valid && (wr_chan == chan || write_back);
   assign advance = !steal && !group_full;
 
+  // ADVANCING CLOCK
+  logic advance_clk;
+
+  clock_gate u_advance_gate (.clk(clk), .enable(advance), .scan_en(scan_en), .gclk(advance_clk));
+
+  // BANK PORT
+  logic sample_clk;
+  logic bank_data_clk;
+  logic bank_data_load;
+
+  assign bank_data_load = wr_valid || (advance && write_back);
+
+  clock_gate u_sample_gate (.clk(clk), .enable(wr_valid), .scan_en(scan_en), .gclk(sample_clk));
+  clock_gate u_bank_data_gate (.clk(clk), .enable(bank_data_load), .scan_en(scan_en), .gclk(bank_data_clk));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_select <= '0;
-      sample_addr   <= '0;
-      sample_odd    <= 1'b0;
-      bank_data     <= '0;
     end else begin
       sample_select <= wr_valid ? (4'b0001 << wr_chan) : 4'b0000;
-      if (wr_valid) begin
-        sample_addr <= wr_addr;
-        sample_odd  <= wr_odd;
-        bank_data   <= {wr_point, wr_point};
-      end else if (advance && write_back) begin
-        bank_data <= write_data;
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_addr <= '0;
+      sample_odd  <= 1'b0;
+    end else begin
+      sample_addr <= wr_addr;
+      sample_odd  <= wr_odd;
+    end
+  end
+
+  always_ff @(posedge bank_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_data <= '0;
+    end else if (wr_valid) begin
+      bank_data <= {wr_point, wr_point};
+    end else begin
+      bank_data <= write_data;
     end
   end
 
@@ -296,7 +323,8 @@ module fft_engine (
   // four advancing cycles after it is chosen, and no pass chooses more than two reads in
   // four cycles, so two entries cover every pattern of stalls.
   logic [1:0]      arrive;
-  logic [1:0][63:0] queue;
+  logic [63:0]     queue_head;
+  logic [63:0]     queue_tail;
   logic [1:0]      queue_fill;
   logic            push;
   logic            pop;
@@ -306,23 +334,43 @@ module fft_engine (
   assign push       = arrive[1];
   assign pop        = advance && tag_read[3];
   assign push_index = queue_fill - {1'b0, pop};
-  assign head       = queue[0];
+  assign head       = queue_head;
+
+  logic [1:0] queue_load;
+  logic       head_clk;
+  logic       tail_clk;
+
+  assign queue_load[0] = (push && push_index == 2'd0) || pop;
+  assign queue_load[1] = push && push_index == 2'd1;
+
+  clock_gate u_head_gate (.clk(clk), .enable(queue_load[0]), .scan_en(scan_en), .gclk(head_clk));
+  clock_gate u_tail_gate (.clk(clk), .enable(queue_load[1]), .scan_en(scan_en), .gclk(tail_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrive     <= '0;
-      queue      <= '0;
       queue_fill <= '0;
     end else begin
-      arrive <= {arrive[0], op_en && !op_write};
-      for (int entry = 0; entry < 2; entry++) begin
-        if (push && push_index == 2'(entry)) begin
-          queue[entry] <= bank_rdata[chan];
-        end else if (pop && entry == 0) begin
-          queue[0] <= queue[1];
-        end
-      end
+      arrive     <= {arrive[0], op_en && !op_write};
       queue_fill <= queue_fill + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+    end else if (push && push_index == 2'd0) begin
+      queue_head <= bank_rdata[chan];
+    end else begin
+      queue_head <= queue_tail;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else begin
+      queue_tail <= bank_rdata[chan];
     end
   end
 
@@ -358,35 +406,64 @@ module fft_engine (
     end
   end
 
+  // Dechirp points are fed at stages 4 and 5, one a cycle. A butterfly difference is fed over
+  // two cycles, stages 3 and 4 for the high point and 5 and 6 for the low point. At stage 3 the
+  // Y word is still at the queue head.
+  logic [9:0]  y_read;
+  logic        pair_high;
+  logic [31:0] pair_x_point;
+  logic [31:0] pair_y_point;
+
+  assign y_read    = tag_read & tag_y;
+  assign pair_high = y_read[3] || y_read[4];
+
+  always_comb begin
+    pair_x_point = pair_high ? x_word[63:32] : x_word[31:0];
+    if (y_read[3]) begin
+      pair_y_point = head[63:32];
+    end else if (y_read[4]) begin
+      pair_y_point = y_word[63:32];
+    end else begin
+      pair_y_point = y_word[31:0];
+    end
+  end
+
   always_comb begin
     case (kind)
-      KIND_DECHIRP: multiplicand = tag_read[3] ? head[63:32] : x_word[31:0];
-      KIND_PAIR: begin
-        if (tag_y[5]) begin
-          multiplicand = half_difference(x_word[31:0], y_word[31:0]);
-        end else begin
-          multiplicand = half_difference(x_word[63:32], y_word[63:32]);
-        end
-      end
-      default: multiplicand = '0;
+      KIND_DECHIRP: multiplicand = tag_read[4] ? x_word[63:32] : x_word[31:0];
+      KIND_PAIR:    multiplicand = half_difference(pair_x_point, pair_y_point);
+      default:      multiplicand = '0;
     endcase
   end
 
   assign mul_a_re  = multiplicand[31:16];
   assign mul_a_im  = multiplicand[15:0];
+  assign mul_wide  = (kind == KIND_PAIR);
+  assign mul_upper = y_read[4] || y_read[6];
   assign sum_load  = tag_read[4] && ((kind == KIND_PAIR && tag_y[4]) || kind == KIND_SINGLE);
   assign hold_load = (kind == KIND_DECHIRP && tag_read[7]) || (kind == KIND_PAIR && tag_read[8] && tag_y[8]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic x_clk;
+  logic y_clk;
+  logic sum_clk;
+  logic hold_clk;
+  logic x_load;
+  logic y_load;
+
+  assign x_load = advance && tag_read[3] && !tag_y[3];
+  assign y_load = advance && y_read[3];
+
+  clock_gate u_x_gate (.clk(clk), .enable(x_load), .scan_en(scan_en), .gclk(x_clk));
+  clock_gate u_y_gate (.clk(clk), .enable(y_load), .scan_en(scan_en), .gclk(y_clk));
+  clock_gate u_sum_gate (.clk(clk), .enable(advance && sum_load), .scan_en(scan_en), .gclk(sum_clk));
+  clock_gate u_hold_gate (.clk(clk), .enable(advance && hold_load), .scan_en(scan_en), .gclk(hold_clk));
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_read   <= '0;
-      tag_y      <= '0;
-      tag_word   <= '0;
-      x_word     <= '0;
-      y_word     <= '0;
-      sum_word   <= '0;
-      hold_point <= '0;
-    end else if (advance) begin
+      tag_read <= '0;
+      tag_y    <= '0;
+      tag_word <= '0;
+    end else begin
       // Tags left by the last window's log pass would read as write-backs of the next one.
       if (state == IDLE) begin
         tag_read <= '0;
@@ -395,18 +472,38 @@ module fft_engine (
       end
       tag_y    <= {tag_y[8:0], issue_y};
       tag_word <= {tag_word[8:0], issue_word};
-      if (tag_read[3] && !tag_y[3]) begin
-        x_word <= head;
-      end
-      if (tag_read[3] && tag_y[3]) begin
-        y_word <= head;
-      end
-      if (sum_load) begin
-        sum_word <= sum_next;
-      end
-      if (hold_load) begin
-        hold_point <= {mul_p_re, mul_p_im};
-      end
+    end
+  end
+
+  always_ff @(posedge x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_word <= '0;
+    end else begin
+      x_word <= head;
+    end
+  end
+
+  always_ff @(posedge y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_word <= '0;
+    end else begin
+      y_word <= head;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_word <= '0;
+    end else begin
+      sum_word <= sum_next;
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_point <= '0;
+    end else begin
+      hold_point <= {mul_p_re, mul_p_im};
     end
   end
 
@@ -417,18 +514,23 @@ module fft_engine (
   logic [9:0] twiddle_second_q;
 
   assign osc_chirp_load = (state == START);
-  assign osc_chirp_step = (kind == KIND_DECHIRP) && (tag_read[2] || tag_read[3]);
-  assign osc_phase_load = (kind == KIND_PAIR) && ((tag_read[2] && tag_y[2]) || (tag_read[3] && tag_y[3]));
+  assign osc_chirp_step = (kind == KIND_DECHIRP) && (tag_read[3] || tag_read[4]);
+  assign osc_phase_load = (kind == KIND_PAIR) && ((tag_read[1] && tag_y[1]) || (tag_read[3] && tag_y[3]));
   assign osc_phase      = (tag_read[3] && tag_y[3]) ? twiddle_second_q : twiddle_first_q;
   assign osc_sf         = sf;
   assign osc_cfo        = cfo;
   assign osc_down       = down && (kind == KIND_DECHIRP);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic twiddle_clk;
+
+  clock_gate u_twiddle_gate (.clk(clk), .enable(advance && issue_read && issue_y), .scan_en(scan_en),
+                             .gclk(twiddle_clk));
+
+  always_ff @(posedge twiddle_clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_first_q  <= '0;
       twiddle_second_q <= '0;
-    end else if (advance && issue_read && issue_y) begin
+    end else begin
       twiddle_first_q  <= twiddle_first;
       twiddle_second_q <= twiddle_second;
     end
@@ -481,10 +583,33 @@ module fft_engine (
   assign bin_word     = out_second ? ({1'b0, group} + bin_offset) : {1'b0, group};
   assign bin_last     = out_second && (group == groups_last);
 
+  logic bins_first_clk;
+  logic bins_second_clk;
+
+  clock_gate u_bins_first_gate (.clk(clk), .enable(advance && merge_first), .scan_en(scan_en),
+                                .gclk(bins_first_clk));
+  clock_gate u_bins_second_gate (.clk(clk), .enable(advance && merge_second), .scan_en(scan_en),
+                                 .gclk(bins_second_clk));
+
+  // Metrics shift in from the top, so bin 0 of the group ends in bits 3 to 0.
+  always_ff @(posedge bins_first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_first <= '0;
+    end else begin
+      bins_first <= {mag_metric_value, bins_first[63:4]};
+    end
+  end
+
+  always_ff @(posedge bins_second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_second <= '0;
+    end else begin
+      bins_second <= {mag_metric_value, bins_second[63:4]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bins_first  <= '0;
-      bins_second <= '0;
       nibble      <= '0;
       group       <= '0;
       out_second  <= 1'b0;
@@ -497,13 +622,8 @@ module fft_engine (
           group     <= '0;
           bins_done <= 1'b0;
         end
-        // Metrics shift in from the top, so bin 0 of the group ends in bits 3 to 0.
-        if (merge_first) begin
-          bins_first <= {mag_metric_value, bins_first[63:4]};
-        end
         if (merge_second) begin
-          bins_second <= {mag_metric_value, bins_second[63:4]};
-          nibble      <= nibble + 4'd1;
+          nibble <= nibble + 4'd1;
           if (nibble == 4'd15) begin
             group_full <= 1'b1;
           end
@@ -548,10 +668,12 @@ module fft_engine (
 
   assign summary_load = (state == SUMMARY) && advance && !win_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic window_clk;
+
+  clock_gate u_window_gate (.clk(clk), .enable(take), .scan_en(scan_en), .gclk(window_clk));
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDLE;
-      kind         <= KIND_DECHIRP;
       chan         <= '0;
       half         <= 1'b0;
       first_sample <= '0;
@@ -559,23 +681,31 @@ module fft_engine (
       down         <= 1'b0;
       cfo          <= '0;
       last_served  <= '0;
-      level        <= '0;
-      counter      <= '0;
-      slot         <= '0;
-      wait_count   <= '0;
-    end else if (advance) begin
+    end else begin
+      chan         <= pick;
+      half         <= window_half[pick];
+      first_sample <= window_start[pick];
+      sf           <= window_sf[pick];
+      down         <= trk_down[pick];
+      cfo          <= trk_cfo[pick];
+      last_served  <= pick;
+    end
+  end
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      kind       <= KIND_DECHIRP;
+      level      <= '0;
+      counter    <= '0;
+      slot       <= '0;
+      wait_count <= '0;
+    end else begin
       case (state)
         IDLE: begin
           if (any_pending) begin
-            chan         <= pick;
-            half         <= window_half[pick];
-            first_sample <= window_start[pick];
-            sf           <= window_sf[pick];
-            down         <= trk_down[pick];
-            cfo          <= trk_cfo[pick];
-            last_served  <= pick;
-            kind         <= KIND_DECHIRP;
-            state        <= START;
+            kind  <= KIND_DECHIRP;
+            state <= START;
           end
         end
 
@@ -681,36 +811,43 @@ module fft_engine (
 
   assign lost_clear = lost_load ? (4'b0001 << lost_pick) : 4'b0000;
 
+  logic summary_clk;
+
+  clock_gate u_summary_gate (.clk(clk), .enable(summary_load || lost_load), .scan_en(scan_en),
+                             .gclk(summary_clk));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_valid    <= 1'b0;
+      win_valid <= 1'b0;
+    end else if (summary_load || lost_load) begin
+      win_valid <= 1'b1;
+    end else if (win_ready) begin
+      win_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge summary_clk or negedge rst_n) begin
+    if (!rst_n) begin
       win_chan     <= '0;
       win_mode     <= 1'b0;
       win_start    <= '0;
       win_peak_bin <= '0;
       win_peak_ok  <= 1'b0;
       win_lost     <= 1'b0;
+    end else if (summary_load) begin
+      win_chan     <= chan;
+      win_mode     <= down;
+      win_start    <= first_sample;
+      win_peak_bin <= mag_peak_bin;
+      win_peak_ok  <= mag_peak_ok;
+      win_lost     <= 1'b0;
     end else begin
-      if (win_valid && win_ready) begin
-        win_valid <= 1'b0;
-      end
-      if (summary_load) begin
-        win_valid    <= 1'b1;
-        win_chan     <= chan;
-        win_mode     <= down;
-        win_start    <= first_sample;
-        win_peak_bin <= mag_peak_bin;
-        win_peak_ok  <= mag_peak_ok;
-        win_lost     <= 1'b0;
-      end else if (lost_load) begin
-        win_valid    <= 1'b1;
-        win_chan     <= lost_pick;
-        win_mode     <= 1'b0;
-        win_start    <= '0;
-        win_peak_bin <= '0;
-        win_peak_ok  <= 1'b0;
-        win_lost     <= 1'b1;
-      end
+      win_chan     <= lost_pick;
+      win_mode     <= 1'b0;
+      win_start    <= '0;
+      win_peak_bin <= '0;
+      win_peak_ok  <= 1'b0;
+      win_lost     <= 1'b1;
     end
   end
 

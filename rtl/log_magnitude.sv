@@ -18,12 +18,23 @@ module log_magnitude (
   output logic [3:0]  metric
 );
 
+  // CLOCK GATES
+  logic pipe_clk;
+  logic product_clk;
+  logic product_load;
+
+  clock_gate u_pipe_gate (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(pipe_clk));
+  clock_gate u_product_gate (.clk(clk), .enable(product_load), .scan_en(scan_en), .gclk(product_clk));
+
   // ABSOLUTE VALUES
   logic        abs_valid;
   logic        abs_metric;
   logic [8:0]  abs_bin;
-  logic [16:0] abs_re;
-  logic [16:0] abs_im;
+  logic [16:0] abs_max;
+  logic [16:0] abs_min;
+  logic [16:0] part_re;
+  logic [16:0] part_im;
+  logic        re_larger;
 
   function automatic logic [16:0] magnitude_part(input logic [15:0] value);
     if (value[15]) begin
@@ -33,19 +44,24 @@ module log_magnitude (
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The larger part is chosen here, which leaves the next stage a single adder.
+  assign part_re   = magnitude_part(in_point[31:16]);
+  assign part_im   = magnitude_part(in_point[15:0]);
+  assign re_larger = (part_re >= part_im);
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_valid  <= 1'b0;
       abs_metric <= 1'b0;
       abs_bin    <= '0;
-      abs_re     <= '0;
-      abs_im     <= '0;
-    end else if (enable) begin
+      abs_max    <= '0;
+      abs_min    <= '0;
+    end else begin
       abs_valid  <= in_valid;
       abs_metric <= in_metric;
       abs_bin    <= in_bin;
-      abs_re     <= magnitude_part(in_point[31:16]);
-      abs_im     <= magnitude_part(in_point[15:0]);
+      abs_max    <= re_larger ? part_re : part_im;
+      abs_min    <= re_larger ? part_im : part_re;
     end
   end
 
@@ -57,15 +73,15 @@ module log_magnitude (
   logic [16:0] mag_sum_parts;
 
   // max + min / 2 is at most 49152, so 16 bits hold it.
-  assign mag_sum_parts = (abs_re >= abs_im) ? abs_re + (abs_im >> 1) : abs_im + (abs_re >> 1);
+  assign mag_sum_parts = abs_max + (abs_min >> 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid  <= 1'b0;
       mag_metric <= 1'b0;
       mag_bin    <= '0;
       mag        <= '0;
-    end else if (enable) begin
+    end else begin
       mag_valid  <= abs_valid;
       mag_metric <= abs_metric;
       mag_bin    <= abs_bin;
@@ -88,11 +104,11 @@ module log_magnitude (
 
   assign below_peak = peak_code - log_code(mag);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       metric_valid <= 1'b0;
       metric       <= '0;
-    end else if (enable) begin
+    end else begin
       metric_valid <= mag_valid && mag_metric;
       metric       <= (below_peak > 5'd15) ? 4'd0 : 4'd15 - below_peak[3:0];
     end
@@ -103,22 +119,20 @@ module log_magnitude (
   logic [15:0] peak_mag;
   logic [24:0] mag_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_sum  <= '0;
       peak_mag <= '0;
       peak_bin <= '0;
-    end else if (enable) begin
-      if (clear) begin
-        mag_sum  <= '0;
-        peak_mag <= '0;
-        peak_bin <= '1;
-      end else if (mag_valid && !mag_metric) begin
-        mag_sum <= mag_sum + 25'(mag);
-        if (mag > peak_mag || (mag == peak_mag && mag_bin < peak_bin)) begin
-          peak_mag <= mag;
-          peak_bin <= mag_bin;
-        end
+    end else if (clear) begin
+      mag_sum  <= '0;
+      peak_mag <= '0;
+      peak_bin <= '1;
+    end else if (mag_valid && !mag_metric) begin
+      mag_sum <= mag_sum + 25'(mag);
+      if (mag > peak_mag || (mag == peak_mag && mag_bin < peak_bin)) begin
+        peak_mag <= mag;
+        peak_bin <= mag_bin;
       end
     end
   end
@@ -130,6 +144,8 @@ module log_magnitude (
   logic [23:0] threshold_product;
   logic [3:0]  product_step;
 
+  assign product_load = enable && (calc || product_step != 4'd0);
+
   always_comb begin
     case (sf)
       2'd0:    sum_shifted = mag_sum[22:7];
@@ -138,24 +154,27 @@ module log_magnitude (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_product <= '0;
       product_step      <= '0;
       peak_code         <= '0;
-      peak_ok           <= 1'b0;
-    end else if (enable) begin
-      if (calc) begin
-        threshold_product <= '0;
-        product_step      <= 4'd8;
-        peak_code         <= log_code(peak_mag);
-      end else if (product_step != 4'd0) begin
-        threshold_product <= (threshold_product << 1)
-                             + (threshold[3'(product_step - 4'd1)] ? 24'(sum_shifted) : 24'd0);
-        product_step      <= product_step - 4'd1;
-      end else begin
-        peak_ok <= ({6'd0, peak_mag, 2'b00} >= threshold_product);
-      end
+    end else if (calc) begin
+      threshold_product <= '0;
+      product_step      <= 4'd8;
+      peak_code         <= log_code(peak_mag);
+    end else begin
+      threshold_product <= (threshold_product << 1)
+                           + (threshold[3'(product_step - 4'd1)] ? 24'(sum_shifted) : 24'd0);
+      product_step      <= product_step - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_ok <= 1'b0;
+    end else if (enable && !calc && product_step == 4'd0) begin
+      peak_ok <= ({6'd0, peak_mag, 2'b00} >= threshold_product);
     end
   end
 

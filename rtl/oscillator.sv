@@ -15,6 +15,16 @@ module oscillator (
   output logic [15:0] w_im
 );
 
+  // CLOCK GATES
+  logic pipe_clk;
+  logic phase_clk;
+  logic phase_move;
+
+  assign phase_move = enable && (chirp_load || chirp_step || phase_load);
+
+  clock_gate u_pipe_gate (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(pipe_clk));
+  clock_gate u_phase_gate (.clk(clk), .enable(phase_move), .scan_en(scan_en), .gclk(phase_clk));
+
   // PHASE ACCUMULATOR
   logic [9:0] angle;          // 1/1024 turn
   logic [9:0] increment;
@@ -42,20 +52,18 @@ module oscillator (
   // Second-order phase: P[n+1] = P[n] + D[n], D[0] = 512/N + 512 + 1024c/N, D[n+1] = D[n] + 1024/N.
   assign increment_init = (increment_step >> 1) + 10'd512 + (down ? 10'd0 : cfo_step);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       angle     <= '0;
       increment <= '0;
-    end else if (enable) begin
-      if (chirp_load) begin
-        angle     <= '0;
-        increment <= increment_init;
-      end else if (chirp_step) begin
-        angle     <= angle + increment;
-        increment <= increment + increment_step;
-      end else if (phase_load) begin
-        angle <= phase;
-      end
+    end else if (chirp_load) begin
+      angle     <= '0;
+      increment <= increment_init;
+    end else if (chirp_step) begin
+      angle     <= angle + increment;
+      increment <= increment + increment_step;
+    end else begin
+      angle <= phase;
     end
   end
 
@@ -77,13 +85,13 @@ module oscillator (
     .value_b (table_b)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       sine_f    <= '0;
       sine_rest <= '0;
       quadrant  <= '0;
       conjugate <= 1'b0;
-    end else if (enable) begin
+    end else begin
       sine_f    <= table_a;
       sine_rest <= table_b;
       quadrant  <= angle[9:8];

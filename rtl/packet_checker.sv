@@ -55,31 +55,43 @@ module packet_checker (
   logic [8:0] byte_index;
   logic [1:0] done_delay;
 
+  logic       byte_load;
+  logic       count_clk;
+  logic       byte_clk;
+
   assign nibble_now = nib_pass_first ? 10'd0 : nibble_count;
+  assign byte_load  = nib_valid && nibble_now[0];
+
+  clock_gate u_count_gate (.clk(clk), .enable(nib_valid), .scan_en(scan_en), .gclk(count_clk));
+  clock_gate u_byte_gate (.clk(clk), .enable(byte_load), .scan_en(scan_en), .gclk(byte_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nibble_count <= '0;
-      byte_valid   <= 1'b0;
-      done_delay   <= '0;
+      byte_valid <= 1'b0;
+      done_delay <= '0;
     end else begin
-      if (nib_valid) begin
-        nibble_count <= nibble_now + 10'd1;
-      end
-      byte_valid <= nib_valid && nibble_now[0];
+      byte_valid <= byte_load;
       done_delay <= {done_delay[0], nib_valid && nib_pass_last};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (nib_valid) begin
-      if (!nibble_now[0]) begin
-        low_nibble <= nib;
-      end else begin
-        byte_data  <= {nib, low_nibble};
-        byte_index <= nibble_now[9:1];
-      end
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nibble_count <= '0;
+    end else begin
+      nibble_count <= nibble_now + 10'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nib_valid && !nibble_now[0]) begin
+      low_nibble <= nib;
+    end
+  end
+
+  always_ff @(posedge byte_clk) begin
+    byte_data  <= {nib, low_nibble};
+    byte_index <= nibble_now[9:1];
   end
 
   // DEWHITENING AND CRC
@@ -114,17 +126,31 @@ module packet_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (byte_valid) begin
-      whitening <= whitening_step(whitening_now);
-      if (byte_payload) begin
-        crc <= crc_step(crc_now, clear_byte);
-      end
-      if (byte_index == {1'b0, length}) begin
-        crc_high <= clear_byte;
-      end
-      payload_low <= clear_byte;
-    end
+  logic crc_load;
+  logic crc_high_load;
+  logic clear_clk;
+  logic crc_clk;
+  logic crc_high_clk;
+
+  assign crc_load      = byte_valid && byte_payload;
+  assign crc_high_load = byte_valid && (byte_index == {1'b0, length});
+
+  clock_gate u_clear_gate (.clk(clk), .enable(byte_valid), .scan_en(scan_en), .gclk(clear_clk));
+  clock_gate u_crc_gate (.clk(clk), .enable(crc_load), .scan_en(scan_en), .gclk(crc_clk));
+  clock_gate u_crc_high_gate (.clk(clk), .enable(crc_high_load), .scan_en(scan_en),
+                              .gclk(crc_high_clk));
+
+  always_ff @(posedge clear_clk) begin
+    whitening   <= whitening_step(whitening_now);
+    payload_low <= clear_byte;
+  end
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_step(crc_now, clear_byte);
+  end
+
+  always_ff @(posedge crc_high_clk) begin
+    crc_high <= clear_byte;
   end
 
   // RECORD
@@ -139,22 +165,28 @@ module packet_checker (
   record_state_t record_state;
   logic [7:0]    record_words;
   logic          payload_write;
+  logic          word_load;
+  logic          word_clk;
+  logic          commit_clk;
 
   assign record_words  = 8'd2 + 8'((9'(length) + 9'd1) >> 1);
   assign payload_write = byte_valid && byte_payload
                          && (byte_index[0] || (byte_index == {1'b0, length} - 9'd1));
+  assign word_load     = ((record_state == RECORD_IDLE) && payload_write)
+                         || (record_state == RECORD_HEADER) || (record_state == RECORD_OFFSET);
+
+  clock_gate u_word_gate (.clk(clk), .enable(word_load), .scan_en(scan_en), .gclk(word_clk));
+  clock_gate u_commit_gate (.clk(clk), .enable(record_state == RECORD_COMMIT), .scan_en(scan_en),
+                            .gclk(commit_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_state   <= RECORD_IDLE;
-      res_wr_en      <= 1'b0;
-      res_wr_offset  <= '0;
-      res_wr_data    <= '0;
-      res_commit     <= 1'b0;
-      res_commit_len <= '0;
-      ev_record      <= 1'b0;
-      ev_crc_fail    <= 1'b0;
-      pass_done      <= 1'b0;
+      record_state <= RECORD_IDLE;
+      res_wr_en    <= 1'b0;
+      res_commit   <= 1'b0;
+      ev_record    <= 1'b0;
+      ev_crc_fail  <= 1'b0;
+      pass_done    <= 1'b0;
     end else begin
       res_wr_en   <= 1'b0;
       res_commit  <= 1'b0;
@@ -164,35 +196,50 @@ module packet_checker (
 
       case (record_state)
         RECORD_IDLE: begin
-          if (payload_write) begin
-            res_wr_en     <= 1'b1;
-            res_wr_offset <= 8'd2 + 8'(byte_index >> 1);
-            res_wr_data   <= byte_index[0] ? {clear_byte, payload_low} : {8'h00, clear_byte};
-          end
+          res_wr_en <= payload_write;
           if (finish) begin
             record_state <= RECORD_HEADER;
           end
         end
         RECORD_HEADER: begin
-          res_wr_en     <= 1'b1;
-          res_wr_offset <= 8'd0;
-          res_wr_data   <= {channel, crc_ok, passes, sf_code, length};
-          record_state  <= RECORD_OFFSET;
+          res_wr_en    <= 1'b1;
+          record_state <= RECORD_OFFSET;
         end
         RECORD_OFFSET: begin
-          res_wr_en     <= 1'b1;
-          res_wr_offset <= 8'd1;
-          res_wr_data   <= {{6{cfo[9]}}, cfo};
-          record_state  <= RECORD_COMMIT;
+          res_wr_en    <= 1'b1;
+          record_state <= RECORD_COMMIT;
         end
         default: begin
-          res_commit     <= 1'b1;
-          res_commit_len <= record_words;
-          ev_record      <= 1'b1;
-          ev_crc_fail    <= !crc_ok;
-          record_state   <= RECORD_IDLE;
+          res_commit   <= 1'b1;
+          ev_record    <= 1'b1;
+          ev_crc_fail  <= !crc_ok;
+          record_state <= RECORD_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_wr_offset <= '0;
+      res_wr_data   <= '0;
+    end else if (record_state == RECORD_HEADER) begin
+      res_wr_offset <= 8'd0;
+      res_wr_data   <= {channel, crc_ok, passes, sf_code, length};
+    end else if (record_state == RECORD_OFFSET) begin
+      res_wr_offset <= 8'd1;
+      res_wr_data   <= {{6{cfo[9]}}, cfo};
+    end else begin
+      res_wr_offset <= 8'd2 + 8'(byte_index >> 1);
+      res_wr_data   <= byte_index[0] ? {clear_byte, payload_low} : {8'h00, clear_byte};
+    end
+  end
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_commit_len <= '0;
+    end else begin
+      res_commit_len <= record_words;
     end
   end
 

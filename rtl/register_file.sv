@@ -115,7 +115,18 @@ module register_file #(
   logic        cur_ready;
   logic        cur_refused;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate in this unit also opens while its reset is low, so that the reset value is
+  // loaded on a clock edge even where a simulator misses the reset edge at time zero.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  ((request_new && !executing && !waiting) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
       cur_read     <= 1'b0;
@@ -123,7 +134,7 @@ module register_file #(
       cur_wdata    <= '0;
       cur_ready    <= 1'b0;
       cur_refused  <= 1'b0;
-    end else if (request_new && !executing && !waiting) begin
+    end else begin
       request_seen <= request_sync;
       cur_read     <= req_read;
       cur_addr     <= req_addr;
@@ -207,59 +218,131 @@ module register_file #(
     end
   end
 
-  // CONTROL AND CHANNEL CONFIGURATION
+  // CONTROL
   logic [3:0][3:0] ch_preamble;      // as written
   logic [4:0]      irq_enable;
+  logic [3:0]      channel_write;
+  logic            detection_reg;    // a write here restarts the channel's search
+
+  assign detection_reg = (channel_reg == CH_CONFIG) || (channel_reg == CH_LENGTH)
+                       || (channel_reg == CH_SYNC);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      channel_write[c] = do_write && channel_space && (channel == 2'(c));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_reset    <= 1'b0;
-      smp_reset     <= 1'b0;
-      bist_run      <= 1'b0;
-      irq_enable    <= '0;
-      cfg_enable    <= '0;
-      cfg_sf        <= {4{2'd1}};
-      cfg_cr        <= '0;
-      ch_preamble   <= {4{4'd4}};
-      cfg_length    <= {4{8'h10}};
-      cfg_sync      <= {4{8'h34}};
-      cfg_threshold <= {4{8'h10}};
-      cfg_timeout   <= {4{16'h1000}};
-      cfg_write     <= '0;
+      core_reset <= 1'b0;
+      smp_reset  <= 1'b0;
+      bist_run   <= 1'b0;
+      irq_enable <= '0;
+      cfg_write  <= '0;
     end else begin
-      bist_run  <= 1'b0;
-      cfg_write <= '0;
-      if (do_write) begin
-        if (cur_addr == ADDR_CONTROL) begin
-          core_reset <= cur_wdata[0];
-          smp_reset  <= cur_wdata[1];
-          bist_run   <= cur_wdata[2];
-        end
-        if (cur_addr == ADDR_IRQ_ENABLE) begin
-          irq_enable <= cur_wdata[4:0];
-        end
-        if (channel_space && channel_reg == CH_CONFIG) begin
-          cfg_enable[channel]  <= cur_wdata[0];
-          // SF code 3 is not defined and is taken as SF9, so the readback shows the rate in use.
-          cfg_sf[channel]      <= cur_wdata[2:1];
-          cfg_cr[channel]      <= cur_wdata[5:4];
-          ch_preamble[channel] <= cur_wdata[11:8];
-          cfg_write[channel]   <= 1'b1;
-        end
-        if (channel_space && channel_reg == CH_LENGTH) begin
-          cfg_length[channel] <= cur_wdata[7:0];
-          cfg_write[channel]  <= 1'b1;
-        end
-        if (channel_space && channel_reg == CH_SYNC) begin
-          cfg_sync[channel]  <= cur_wdata[7:0];
-          cfg_write[channel] <= 1'b1;
-        end
-        if (channel_space && channel_reg == CH_THRESHOLD) begin
-          cfg_threshold[channel] <= cur_wdata[7:0];
-        end
-        if (channel_space && channel_reg == CH_TIMEOUT) begin
-          cfg_timeout[channel] <= cur_wdata;
-        end
+      bist_run <= 1'b0;
+      if (do_write && cur_addr == ADDR_CONTROL) begin
+        core_reset <= cur_wdata[0];
+        smp_reset  <= cur_wdata[1];
+        bist_run   <= cur_wdata[2];
+      end
+      if (do_write && cur_addr == ADDR_IRQ_ENABLE) begin
+        irq_enable <= cur_wdata[4:0];
+      end
+      for (int c = 0; c < 4; c++) begin
+        cfg_write[c] <= channel_write[c] && detection_reg;
+      end
+    end
+  end
+
+  // CHANNEL CONFIGURATION
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic config_clk;
+    logic length_clk;
+    logic sync_clk;
+    logic threshold_clk;
+    logic timeout_clk;
+
+    clock_gate u_config_gate (
+      .clk     (clk),
+      .enable  ((channel_write[c] && channel_reg == CH_CONFIG) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (config_clk)
+    );
+
+    clock_gate u_length_gate (
+      .clk     (clk),
+      .enable  ((channel_write[c] && channel_reg == CH_LENGTH) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (length_clk)
+    );
+
+    clock_gate u_sync_gate (
+      .clk     (clk),
+      .enable  ((channel_write[c] && channel_reg == CH_SYNC) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (sync_clk)
+    );
+
+    clock_gate u_threshold_gate (
+      .clk     (clk),
+      .enable  ((channel_write[c] && channel_reg == CH_THRESHOLD) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (threshold_clk)
+    );
+
+    clock_gate u_timeout_gate (
+      .clk     (clk),
+      .enable  ((channel_write[c] && channel_reg == CH_TIMEOUT) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (timeout_clk)
+    );
+
+    // SF code 3 is not defined and is taken as SF9, so the readback shows the rate in use.
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_enable[c]  <= 1'b0;
+        cfg_sf[c]      <= 2'd1;
+        cfg_cr[c]      <= '0;
+        ch_preamble[c] <= 4'd4;
+      end else begin
+        cfg_enable[c]  <= cur_wdata[0];
+        cfg_sf[c]      <= cur_wdata[2:1];
+        cfg_cr[c]      <= cur_wdata[5:4];
+        ch_preamble[c] <= cur_wdata[11:8];
+      end
+    end
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_length[c] <= 8'h10;
+      end else begin
+        cfg_length[c] <= cur_wdata[7:0];
+      end
+    end
+
+    always_ff @(posedge sync_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_sync[c] <= 8'h34;
+      end else begin
+        cfg_sync[c] <= cur_wdata[7:0];
+      end
+    end
+
+    always_ff @(posedge threshold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_threshold[c] <= 8'h10;
+      end else begin
+        cfg_threshold[c] <= cur_wdata[7:0];
+      end
+    end
+
+    always_ff @(posedge timeout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_timeout[c] <= 16'h1000;
+      end else begin
+        cfg_timeout[c] <= cur_wdata;
       end
     end
   end
@@ -287,20 +370,30 @@ module register_file #(
   );
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      smp_drops[i] = ^(drop_sync & (16'hFFFF << i));
+    smp_drops[15] = drop_sync[15];
+    for (int i = 14; i >= 0; i--) begin
+      smp_drops[i] = smp_drops[i + 1] ^ drop_sync[i];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drop_clk;
+
+  assign drop_event = (drop_seen != drop_sync);
+
+  clock_gate u_drop_gate (
+    .clk     (clk),
+    .enable  (drop_event || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_seen <= '0;
     end else begin
       drop_seen <= drop_sync;
     end
   end
-
-  assign drop_event = (drop_seen != drop_sync);
 
   // INTERRUPT
   logic [4:0] irq_status;
@@ -328,38 +421,132 @@ module register_file #(
   logic [15:0] crc_fails;
   logic [15:0] overruns;
   logic [15:0] pass_count;
+  logic [16:0] packets_next;
+  logic [16:0] record_drops_next;
+  logic [16:0] packet_losses_next;
+  logic [16:0] aborts_next;
+  logic [16:0] crc_fails_next;
+  logic [16:0] overruns_next;
+  logic [16:0] pass_count_next;
+  logic        packets_clk;
+  logic        record_drops_clk;
+  logic        packet_losses_clk;
+  logic        aborts_clk;
+  logic        crc_fails_clk;
+  logic        overruns_clk;
+  logic        pass_count_clk;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // The carry out of each increment marks a full counter.
+  assign packets_next       = {1'b0, packets} + 17'd1;
+  assign record_drops_next  = {1'b0, record_drops} + 17'd1;
+  assign packet_losses_next = {1'b0, packet_losses} + 17'd1;
+  assign aborts_next        = {1'b0, aborts} + 17'd1;
+  assign crc_fails_next     = {1'b0, crc_fails} + 17'd1;
+  assign overruns_next      = {1'b0, overruns} + 17'd1;
+  assign pass_count_next    = {1'b0, pass_count} + 17'd1;
+
+  clock_gate u_packets_gate (
+    .clk     (clk),
+    .enable  ((ev_record && !packets_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (packets_clk)
+  );
+
+  clock_gate u_record_drops_gate (
+    .clk     (clk),
+    .enable  ((ev_record_drop && !record_drops_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (record_drops_clk)
+  );
+
+  clock_gate u_packet_losses_gate (
+    .clk     (clk),
+    .enable  ((ev_packet_lost && !packet_losses_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (packet_losses_clk)
+  );
+
+  clock_gate u_aborts_gate (
+    .clk     (clk),
+    .enable  ((ev_abort && !aborts_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (aborts_clk)
+  );
+
+  clock_gate u_crc_fails_gate (
+    .clk     (clk),
+    .enable  ((ev_crc_fail && !crc_fails_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (crc_fails_clk)
+  );
+
+  clock_gate u_overruns_gate (
+    .clk     (clk),
+    .enable  ((ev_overrun && !overruns_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (overruns_clk)
+  );
+
+  clock_gate u_pass_count_gate (
+    .clk     (clk),
+    .enable  ((ev_pass && !pass_count_next[16]) || !dp_rst_n),
+    .scan_en (scan_en),
+    .gclk    (pass_count_clk)
+  );
+
+  always_ff @(posedge packets_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      packets       <= '0;
-      record_drops  <= '0;
-      packet_losses <= '0;
-      aborts        <= '0;
-      crc_fails     <= '0;
-      overruns      <= '0;
-      pass_count    <= '0;
+      packets <= '0;
     end else begin
-      if (ev_record && packets != 16'hFFFF) begin
-        packets <= packets + 16'd1;
-      end
-      if (ev_record_drop && record_drops != 16'hFFFF) begin
-        record_drops <= record_drops + 16'd1;
-      end
-      if (ev_packet_lost && packet_losses != 16'hFFFF) begin
-        packet_losses <= packet_losses + 16'd1;
-      end
-      if (ev_abort && aborts != 16'hFFFF) begin
-        aborts <= aborts + 16'd1;
-      end
-      if (ev_crc_fail && crc_fails != 16'hFFFF) begin
-        crc_fails <= crc_fails + 16'd1;
-      end
-      if (ev_overrun && overruns != 16'hFFFF) begin
-        overruns <= overruns + 16'd1;
-      end
-      if (ev_pass && pass_count != 16'hFFFF) begin
-        pass_count <= pass_count + 16'd1;
-      end
+      packets <= packets_next[15:0];
+    end
+  end
+
+  always_ff @(posedge record_drops_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      record_drops <= '0;
+    end else begin
+      record_drops <= record_drops_next[15:0];
+    end
+  end
+
+  always_ff @(posedge packet_losses_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      packet_losses <= '0;
+    end else begin
+      packet_losses <= packet_losses_next[15:0];
+    end
+  end
+
+  always_ff @(posedge aborts_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      aborts <= '0;
+    end else begin
+      aborts <= aborts_next[15:0];
+    end
+  end
+
+  always_ff @(posedge crc_fails_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      crc_fails <= '0;
+    end else begin
+      crc_fails <= crc_fails_next[15:0];
+    end
+  end
+
+  always_ff @(posedge overruns_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      overruns <= '0;
+    end else begin
+      overruns <= overruns_next[15:0];
+    end
+  end
+
+  always_ff @(posedge pass_count_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      pass_count <= '0;
+    end else begin
+      pass_count <= pass_count_next[15:0];
     end
   end
 
@@ -421,14 +608,26 @@ module register_file #(
 
   // READ DATA
   // Held from the acknowledge until the next request, as the SPI side reads it directly.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = (executing && cur_read && !do_pop) || (waiting && res_pop_valid) || pop_cut;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= '0;
     end else if (executing && cur_read && !do_pop) begin
       rd_data <= take ? read_value : 16'd0;
     end else if (waiting && res_pop_valid) begin
       rd_data <= res_pop_data;
-    end else if (pop_cut) begin
+    end else begin
       rd_data <= '0;
     end
   end

@@ -61,24 +61,14 @@ module result_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      level         <= '0;
-      pop_pending   <= 1'b0;
-      head_valid    <= 1'b0;
-      head          <= '0;
-      fetch_pipe    <= '0;
+      level       <= '0;
+      pop_pending <= 1'b0;
+      head_valid  <= 1'b0;
+      fetch_pipe  <= '0;
     end else begin
       level      <= level_next;
       fetch_pipe <= {fetch_pipe[0], fetch};
-      if (res_commit) begin
-        write_pointer <= write_pointer + res_commit_len;
-      end
-      if (fetch) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       if (fetch_pipe[1]) begin
-        head       <= mem_rdata;
         head_valid <= 1'b1;
       end else if (pop_serve) begin
         head_valid <= 1'b0;
@@ -88,6 +78,58 @@ module result_buffer (
       end else if (pop_serve || pop_empty) begin
         pop_pending <= 1'b0;
       end
+    end
+  end
+
+  // GATED REGISTERS
+  // The gates also open during reset, so that the reset value is loaded on a clock edge even
+  // where a simulator misses the reset edge at time zero.
+  logic write_clk;
+  logic read_clk;
+  logic head_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (res_commit || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (fetch || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (fetch_pipe[1] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + res_commit_len;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= mem_rdata;
     end
   end
 

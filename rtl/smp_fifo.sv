@@ -41,9 +41,18 @@ module smp_fifo (
 
   // Entries have no reset: the read side takes an entry only after the write pointer that
   // covers it has passed the synchronizer.
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      entry[wr_binary[2:0]] <= wr_data;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (wr_clk),
+      .enable  (write && (wr_binary[2:0] == 3'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= wr_data;
     end
   end
 

@@ -3,6 +3,7 @@ module smp_frontend (
   input  logic        smp_clk,
   input  logic        smp_por_n,
   input  logic        smp_rst_n,
+  input  logic        scan_en,
   input  logic        smp_valid,
   input  logic [1:0]  smp_chan,
   input  logic [11:0] smp_data,
@@ -48,11 +49,28 @@ module smp_frontend (
   always_ff @(posedge smp_clk or negedge smp_por_n) begin
     if (!smp_por_n) begin
       phase_q <= '0;
-      held_i  <= '0;
     end else if (in_valid) begin
       phase_q[in_chan] <= !is_q;
-      if (!is_q) begin
-        held_i[in_chan] <= in_data;
+    end
+  end
+
+  // The gates also open during reset, so that the reset value is loaded on a clock edge even
+  // where a simulator misses the reset edge at time zero.
+  for (genvar ch = 0; ch < 4; ch++) begin : g_held
+    logic held_clk;
+
+    clock_gate u_held_gate (
+      .clk     (smp_clk),
+      .enable  ((in_valid && !is_q && (in_chan == 2'(ch))) || !smp_por_n),
+      .scan_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge smp_por_n) begin
+      if (!smp_por_n) begin
+        held_i[ch] <= '0;
+      end else begin
+        held_i[ch] <= in_data;
       end
     end
   end
@@ -79,8 +97,9 @@ module smp_frontend (
   assign count_step  = (backlog_sum != 3'd0);
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      drop_binary[bit_index] = ^(drop_gray >> bit_index);
+    drop_binary[15] = drop_gray[15];
+    for (int bit_index = 14; bit_index >= 0; bit_index--) begin
+      drop_binary[bit_index] = drop_binary[bit_index + 1] ^ drop_gray[bit_index];
     end
   end
 

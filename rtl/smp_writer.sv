@@ -41,21 +41,29 @@ module smp_writer (
   logic [11:0] sample_i;
   logic [11:0] sample_q;
 
+  logic        sample_clk;
+
   assign fifo_pop = !fifo_empty;
+
+  clock_gate u_sample_gate (.clk(clk), .enable(fifo_pop), .scan_en(scan_en), .gclk(sample_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
-      sample_chan  <= '0;
-      sample_i     <= '0;
-      sample_q     <= '0;
     end else begin
       sample_valid <= fifo_pop;
-      if (fifo_pop) begin
-        sample_chan <= fifo_data[25:24];
-        sample_i    <= fifo_data[23:12];
-        sample_q    <= fifo_data[11:0];
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_chan <= '0;
+      sample_i    <= '0;
+      sample_q    <= '0;
+    end else begin
+      sample_chan <= fifo_data[25:24];
+      sample_i    <= fifo_data[23:12];
+      sample_q    <= fifo_data[11:0];
     end
   end
 
@@ -63,18 +71,25 @@ module smp_writer (
   logic        command_valid;
   logic [1:0]  command_chan;
   logic [15:0] command_start;
+  logic        command_clk;
+
+  clock_gate u_command_gate (.clk(clk), .enable(realign_valid), .scan_en(scan_en), .gclk(command_clk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+    end else begin
+      command_valid <= realign_valid;
+    end
+  end
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       command_chan  <= '0;
       command_start <= '0;
     end else begin
-      command_valid <= realign_valid;
-      if (realign_valid) begin
-        command_chan  <= realign_chan;
-        command_start <= realign_start;
-      end
+      command_chan  <= realign_chan;
+      command_start <= realign_start;
     end
   end
 
@@ -133,25 +148,98 @@ module smp_writer (
   assign start_ahead     = command_start - count_after;
   assign command_miss    = (start_ahead >= 16'h8000);
 
+  // BANK WRITE
+  logic write_clk;
+
+  clock_gate u_write_gate (.clk(clk), .enable(accept), .scan_en(scan_en), .gclk(write_clk));
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_chan  <= '0;
+      wr_addr  <= '0;
+      wr_point <= '0;
+      wr_odd   <= 1'b0;
+    end else begin
+      wr_chan  <= sample_chan;
+      wr_addr  <= {fill_half[sample_chan], place[8:1]};
+      wr_point <= {{4{sample_i[11]}}, sample_i, {4{sample_q[11]}}, sample_q};
+      wr_odd   <= place[0];
+    end
+  end
+
+  // PER-CHANNEL WORDS
+  logic [3:0] channel_load;
+  logic [3:0] window_load;
+  logic [3:0] armed_load;
+
+  for (genvar chan = 0; chan < 4; chan++) begin : gen_channel
+    logic        channel_clk;
+    logic        window_clk;
+    logic        armed_clk;
+    logic [15:0] channel_count;
+    logic [8:0]  channel_position;
+    logic [15:0] channel_pending_start;
+    logic [1:0]  channel_pending_sf;
+    logic [15:0] channel_armed_start;
+
+    assign count[chan]         = channel_count;
+    assign position[chan]      = channel_position;
+    assign pending_start[chan] = channel_pending_start;
+    assign pending_sf[chan]    = channel_pending_sf;
+    assign armed_start[chan]   = channel_armed_start;
+
+    assign channel_load[chan] = (accept && sample_chan == 2'(chan)) || !cfg_enable[chan];
+    assign window_load[chan]  = accept && sample_chan == 2'(chan) && complete && !held[chan];
+    assign armed_load[chan]   = command_enabled && !command_miss && command_chan == 2'(chan);
+
+    clock_gate u_channel_gate (.clk(clk), .enable(channel_load[chan]), .scan_en(scan_en), .gclk(channel_clk));
+    clock_gate u_window_gate (.clk(clk), .enable(window_load[chan]), .scan_en(scan_en), .gclk(window_clk));
+    clock_gate u_armed_gate (.clk(clk), .enable(armed_load[chan]), .scan_en(scan_en), .gclk(armed_clk));
+
+    // A disabled channel restarts its grid.
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_count    <= '0;
+        channel_position <= '0;
+      end else if (!cfg_enable[chan]) begin
+        channel_count    <= '0;
+        channel_position <= '0;
+      end else begin
+        channel_count    <= index + 16'd1;
+        channel_position <= complete ? 9'd0 : place + 9'd1;
+      end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_pending_start <= '0;
+        channel_pending_sf    <= '0;
+      end else begin
+        channel_pending_start <= index - {7'd0, last_place};
+        channel_pending_sf    <= (cfg_sf[chan] == 2'd3) ? 2'd2 : cfg_sf[chan];
+      end
+    end
+
+    always_ff @(posedge armed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_armed_start <= '0;
+      end else begin
+        channel_armed_start <= command_start;
+      end
+    end
+  end
+
+  // CHANNEL FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count         <= '0;
-      position      <= '0;
-      fill_half     <= '0;
-      armed         <= '0;
-      armed_start   <= '0;
-      pending       <= '0;
-      held          <= '0;
-      pending_start <= '0;
-      pending_sf    <= '0;
-      lost          <= '0;
-      wr_valid      <= 1'b0;
-      wr_chan       <= '0;
-      wr_addr       <= '0;
-      wr_point      <= '0;
-      wr_odd        <= 1'b0;
-      realign_miss  <= '0;
-      ev_overrun    <= 1'b0;
+      fill_half    <= '0;
+      armed        <= '0;
+      pending      <= '0;
+      held         <= '0;
+      lost         <= '0;
+      wr_valid     <= 1'b0;
+      realign_miss <= '0;
+      ev_overrun   <= 1'b0;
     end else begin
       wr_valid     <= accept;
       ev_overrun   <= 1'b0;
@@ -159,12 +247,6 @@ module smp_writer (
       lost         <= lost & ~lost_clear;
 
       if (accept) begin
-        wr_chan  <= sample_chan;
-        wr_addr  <= {fill_half[sample_chan], place[8:1]};
-        wr_point <= {{4{sample_i[11]}}, sample_i, {4{sample_q[11]}}, sample_q};
-        wr_odd   <= place[0];
-
-        count[sample_chan] <= index + 16'd1;
         if (realign_hit) begin
           armed[sample_chan] <= 1'b0;
         end
@@ -172,19 +254,14 @@ module smp_writer (
         // A window that completes while the other half is still held is dropped, and the
         // same half is filled again.
         if (complete) begin
-          position[sample_chan] <= '0;
           if (held[sample_chan]) begin
             ev_overrun        <= 1'b1;
             lost[sample_chan] <= 1'b1;
           end else begin
-            pending[sample_chan]       <= 1'b1;
-            held[sample_chan]          <= 1'b1;
-            pending_start[sample_chan] <= index - {7'd0, last_place};
-            pending_sf[sample_chan]    <= (cfg_sf[sample_chan] == 2'd3) ? 2'd2 : cfg_sf[sample_chan];
-            fill_half[sample_chan]     <= !fill_half[sample_chan];
+            pending[sample_chan]   <= 1'b1;
+            held[sample_chan]      <= 1'b1;
+            fill_half[sample_chan] <= !fill_half[sample_chan];
           end
-        end else begin
-          position[sample_chan] <= place + 9'd1;
         end
       end
 
@@ -192,8 +269,7 @@ module smp_writer (
         if (command_miss) begin
           realign_miss[command_chan] <= 1'b1;
         end else begin
-          armed[command_chan]       <= 1'b1;
-          armed_start[command_chan] <= command_start;
+          armed[command_chan] <= 1'b1;
         end
       end
 
@@ -204,13 +280,11 @@ module smp_writer (
         held[free_chan] <= 1'b0;
       end
 
-      // A disabled channel restarts its grid, and a window not yet taken is given back.
+      // A window not yet taken from a disabled channel is given back.
       for (int chan = 0; chan < 4; chan++) begin
         if (!cfg_enable[chan]) begin
-          count[chan]    <= '0;
-          position[chan] <= '0;
-          armed[chan]    <= 1'b0;
-          lost[chan]     <= 1'b0;
+          armed[chan] <= 1'b0;
+          lost[chan]  <= 1'b0;
           if (pending[chan] && !(take && take_chan == 2'(chan))) begin
             pending[chan] <= 1'b0;
             held[chan]    <= 1'b0;

@@ -3,6 +3,7 @@ module spi_slave (
   input  logic        spi_clk,
   input  logic        rst_n,         // request side, chip reset only
   input  logic        frame_rst_n,   // frame logic, low while spi_cs_n is high
+  input  logic        scan_en,
   input  logic        spi_mosi,
   output logic        spi_miso,
   input  logic [6:0]  status,        // READY, REFUSED, IRQ, RESULT, BIST_BUSY, BIST_DONE, BIST_FAIL
@@ -51,48 +52,91 @@ module spi_slave (
 
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
-      edge_count  <= '0;
-      shift       <= '0;
-      command     <= '0;
-      status_byte <= '0;
-      read_ok     <= 1'b0;
+      edge_count <= '0;
+      shift      <= '0;
+      read_ok    <= 1'b0;
     end else begin
       if (!edge_count[5]) begin
         edge_count <= edge_count + 6'd1;
       end
       shift <= {shift[13:0], spi_mosi};
-      if (edge_8) begin
-        command     <= {shift[6:0], spi_mosi};
-        status_byte <= status_sync;
-      end
       if (edge_16) begin
         read_ok <= command[7] & (ack_sync == req_toggle);
       end
     end
   end
 
+  // COMMAND BYTE
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk     (spi_clk),
+    .enable  (edge_8),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      command     <= '0;
+      status_byte <= '0;
+    end else begin
+      command     <= {shift[6:0], spi_mosi};
+      status_byte <= status_sync;
+    end
+  end
+
   // REQUEST
-  always_ff @(posedge spi_clk or negedge rst_n) begin
+  // A read is requested after the command byte, a write after the data word.
+  logic read_request;
+  logic write_request;
+  logic request_clk;
+  logic wdata_clk;
+
+  assign read_request  = edge_8 && shift[6];
+  assign write_request = edge_32 && !command[7];
+
+  clock_gate u_request_gate (
+    .clk     (spi_clk),
+    .enable  (read_request || write_request),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  clock_gate u_wdata_gate (
+    .clk     (spi_clk),
+    .enable  (write_request),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle  <= 1'b0;
       req_read    <= 1'b0;
       req_addr    <= '0;
-      req_wdata   <= '0;
       req_ready   <= 1'b0;
       req_refused <= 1'b0;
-    end else if (edge_8 && shift[6]) begin
+    end else if (read_request) begin
       req_toggle  <= ~req_toggle;
       req_read    <= 1'b1;
       req_addr    <= {shift[5:0], spi_mosi};
       req_ready   <= status_sync[6];
       req_refused <= status_sync[5];
-    end else if (edge_32 && !command[7]) begin
+    end else begin
       req_toggle  <= ~req_toggle;
       req_read    <= 1'b0;
       req_addr    <= command[6:0];
-      req_wdata   <= {shift, spi_mosi};
       req_ready   <= status_byte[6];
       req_refused <= status_byte[5];
+    end
+  end
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_wdata <= '0;
+    end else begin
+      req_wdata <= {shift, spi_mosi};
     end
   end
 

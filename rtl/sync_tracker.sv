@@ -73,7 +73,6 @@ module sync_tracker (
   logic [3:0][15:0] expected;   // start of the next data symbol's window
   logic [3:0][6:0]  total;      // symbols of the locked packet
   logic [3:0][2:0]  packet_id;
-  logic [3:0][9:0]  cfo;
   logic [3:0][7:0]  lock_cfo_byte;
   logic [3:0][23:0] timer;
   logic [3:0]       write_flag;
@@ -82,11 +81,17 @@ module sync_tracker (
 
   assign chan_state = state;
   assign chan_cfo   = lock_cfo_byte;
-  assign trk_cfo    = cfo;
 
+  // The offset of the last lock is a signed byte, since |c| < N/4, and it is applied only
+  // while its packet is held.
   always_comb begin
     for (int ch = 0; ch < 4; ch++) begin
       trk_down[ch] = (state[ch] == ST_DOWN);
+      if ((state[ch] == ST_ALIGN) || (state[ch] == ST_DATA)) begin
+        trk_cfo[ch] = {{2{lock_cfo_byte[ch][7]}}, lock_cfo_byte[ch]};
+      end else begin
+        trk_cfo[ch] = '0;
+      end
     end
   end
 
@@ -146,7 +151,18 @@ module sync_tracker (
   logic        sum_ok;
   logic        sum_lost;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate in this unit also opens while rst_n is low, so that the reset value is loaded on
+  // a clock edge even where a simulator misses the reset edge at time zero.
+  logic summary_clk;
+
+  clock_gate u_summary_gate (
+    .clk     (clk),
+    .enable  (accept || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_chan  <= '0;
       sum_mode  <= 1'b0;
@@ -154,7 +170,7 @@ module sync_tracker (
       sum_peak  <= '0;
       sum_ok    <= 1'b0;
       sum_lost  <= 1'b0;
-    end else if (accept) begin
+    end else begin
       sum_chan  <= win_chan;
       sum_mode  <= win_mode;
       sum_start <= win_start;
@@ -245,7 +261,21 @@ module sync_tracker (
   assign high_step = (peak_step - {2'd0, work_sync_high, 3'd0}) & bin_mask;
   assign low_step  = (peak_step - {2'd0, work_sync_low, 3'd0}) & bin_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The chain also runs in LOAD. Its inputs are already still then, and it has settled long
+  // before DECIDE.
+  logic calc_enable;
+  logic calc_clk;
+
+  assign calc_enable = (seq == SEQ_LOAD) || (seq == SEQ_CALC);
+
+  clock_gate u_calc_gate (
+    .clk     (clk),
+    .enable  (calc_enable || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (calc_clk)
+  );
+
+  always_ff @(posedge calc_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_step      <= '0;
       half_sum       <= '0;
@@ -257,7 +287,7 @@ module sync_tracker (
       lag_d          <= '0;
       lag_e          <= '0;
       data_start     <= '0;
-    end else if (seq == SEQ_CALC) begin
+    end else begin
       peak_step      <= (peak - work_reference) & bin_mask;
       half_sum       <= 8'(((work_reference + peak) & bin_mask) >> 1);
       start_match    <= (sum_start == work_expected);
@@ -295,7 +325,7 @@ module sync_tracker (
 
   assign trial = {remainder, quotient[9]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge calc_clk or negedge rst_n) begin
     if (!rst_n) begin
       quotient  <= '0;
       remainder <= '0;
@@ -305,7 +335,7 @@ module sync_tracker (
     end else if (seq == SEQ_LOAD) begin
       quotient  <= {1'b0, work_length, 1'b0} + 10'd4;
       remainder <= '0;
-    end else if (seq == SEQ_CALC) begin
+    end else begin
       if (step < 4'd10) begin
         if (trial >= {1'b0, sf_value}) begin
           remainder <= 4'(trial - {1'b0, sf_value});
@@ -516,55 +546,138 @@ module sync_tracker (
   end
 
   // CHANNEL UPDATES
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state         <= '0;
-      count         <= '0;
-      reference     <= '0;
-      expected      <= '0;
-      total         <= '0;
-      packet_id     <= '0;
-      cfo           <= '0;
-      lock_cfo_byte <= '0;
-    end else if (event_go) begin
-      state[event_chan] <= event_next;
-      if ((event_next != event_state) || write_flag[event_chan]) begin
-        count[event_chan] <= '0;
-        cfo[event_chan]   <= '0;
+  // One channel is written at a time, so the next values are formed once and each channel's
+  // gates pick the cycles in which they apply to it.
+  logic        event_restart;
+  logic [2:0]  update_state;
+  logic [6:0]  update_count;
+  logic [15:0] update_expected;
+
+  assign event_restart   = (event_next != event_state) || write_flag[event_chan];
+  assign update_state    = event_go ? event_next : next_state;
+  assign update_count    = event_go ? 7'd0 : next_count;
+  assign update_expected = do_lock ? data_start : work_expected + {6'd0, symbol_length};
+
+  for (genvar ch = 0; ch < 4; ch++) begin : g_channel
+    logic event_here;
+    logic decide_here;
+    logic track_clk;
+    logic reference_clk;
+    logic expected_clk;
+    logic lock_clk;
+
+    assign event_here  = event_go && (event_chan == 2'(ch));
+    assign decide_here = decide_go && (sum_chan == 2'(ch));
+
+    // An event that leaves the state as it is only clears its flags.
+    clock_gate u_track_gate (
+      .clk     (clk),
+      .enable  ((event_here && event_restart) || decide_here || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (track_clk)
+    );
+
+    clock_gate u_reference_gate (
+      .clk     (clk),
+      .enable  (decide_here || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (reference_clk)
+    );
+
+    clock_gate u_expected_gate (
+      .clk     (clk),
+      .enable  ((decide_here && (do_lock || do_store)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (expected_clk)
+    );
+
+    clock_gate u_lock_gate (
+      .clk     (clk),
+      .enable  ((decide_here && do_lock) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (lock_clk)
+    );
+
+    always_ff @(posedge track_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[ch] <= '0;
+        count[ch] <= '0;
+      end else begin
+        state[ch] <= update_state;
+        count[ch] <= update_count;
       end
-    end else if (decide_go) begin
-      state[sum_chan]     <= next_state;
-      count[sum_chan]     <= next_count;
-      reference[sum_chan] <= next_reference;
-      if (do_lock) begin
-        expected[sum_chan]  <= data_start;
-        total[sum_chan]     <= symbols[6:0];
-        packet_id[sum_chan] <= desc_next;
-        cfo[sum_chan]       <= offset_c;
-        // |c| is below N/4, at most 128, so its low byte is already the saturated value.
-        lock_cfo_byte[sum_chan] <= offset_c[7:0];
-      end else if (do_store) begin
-        expected[sum_chan] <= work_expected + {6'd0, symbol_length};
+    end
+
+    always_ff @(posedge reference_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reference[ch] <= '0;
+      end else begin
+        reference[ch] <= next_reference;
       end
-      if ((next_state == ST_SEARCH) || (next_state == ST_IDLE)) begin
-        cfo[sum_chan] <= '0;
+    end
+
+    always_ff @(posedge expected_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expected[ch] <= '0;
+      end else begin
+        expected[ch] <= update_expected;
+      end
+    end
+
+    always_ff @(posedge lock_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        total[ch]         <= '0;
+        packet_id[ch]     <= '0;
+        lock_cfo_byte[ch] <= '0;
+      end else begin
+        total[ch]         <= symbols[6:0];
+        packet_id[ch]     <= desc_next;
+        lock_cfo_byte[ch] <= offset_c[7:0];
       end
     end
   end
 
   // FLAGS AND TIMEOUT
-  // The timer counts core cycles since the channel's last window while it is past SEARCH.
+  // The timer counts core cycles since the channel's last window while it is past SEARCH. It
+  // stops in IDLE and SEARCH instead of being cleared there, because a channel leaves SEARCH
+  // only by a decision, whose LOAD clears the timer first.
+  logic [3:0]       timer_load;
+  logic [3:0]       timer_clear;
+  logic [3:0]       timer_count;
   logic [3:0][23:0] timer_next;
 
   always_comb begin
     for (int ch = 0; ch < 4; ch++) begin
-      timer_next[ch] = timer[ch] + 24'd1;
+      timer_next[ch]  = timer[ch] + 24'd1;
+      timer_load[ch]  = (seq == SEQ_LOAD) && (sum_chan == 2'(ch));
+      timer_clear[ch] = timer_load[ch] || (cfg_timeout[ch] == 16'd0);
+      timer_count[ch] = (state[ch] != ST_IDLE) && (state[ch] != ST_SEARCH) && !expire_flag[ch];
+    end
+  end
+
+  for (genvar ch = 0; ch < 4; ch++) begin : g_timer
+    logic timer_clk;
+
+    clock_gate u_timer_gate (
+      .clk     (clk),
+      .enable  (timer_load[ch] || timer_count[ch] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer[ch] <= '0;
+      end else if (timer_clear[ch]) begin
+        timer[ch] <= '0;
+      end else begin
+        timer[ch] <= timer_next[ch];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timer       <= '0;
       write_flag  <= '0;
       miss_flag   <= '0;
       expire_flag <= '0;
@@ -581,42 +694,39 @@ module sync_tracker (
         if (realign_miss[ch]) begin
           miss_flag[ch] <= 1'b1;
         end
-
-        if (((seq == SEQ_LOAD) && (sum_chan == 2'(ch))) || (state[ch] == ST_IDLE) || (state[ch] == ST_SEARCH)
-            || (cfg_timeout[ch] == 16'd0)) begin
-          timer[ch] <= '0;
-          if ((seq == SEQ_LOAD) && (sum_chan == 2'(ch))) begin
-            expire_flag[ch] <= 1'b0;
-          end
-        end else if (!expire_flag[ch]) begin
-          timer[ch] <= timer_next[ch];
-          if (timer_next[ch] == {cfg_timeout[ch], 8'd0}) begin
-            expire_flag[ch] <= 1'b1;
-          end
+        if (timer_load[ch]) begin
+          expire_flag[ch] <= 1'b0;
+        end else if (timer_count[ch] && !timer_clear[ch]
+                     && (timer_next[ch] == {cfg_timeout[ch], 8'd0})) begin
+          expire_flag[ch] <= 1'b1;
         end
       end
     end
   end
 
   // REQUESTS AND EVENTS
+  // These fields are taken straight from the calculation, because it holds them from CALC until
+  // the next LOAD and no summary is accepted while window_valid is high. Every reader samples
+  // them only with its valid.
+  assign lock_chan     = sum_chan;
+  assign lock_symbols  = symbols[6:0];
+  assign lock_cfo      = offset_c;
+  assign window_chan   = sum_chan;
+  assign realign_valid = lock_valid;
+  assign realign_chan  = sum_chan;
+  assign realign_start = data_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_valid     <= 1'b0;
       lock_id        <= '0;
-      lock_chan      <= '0;
       lock_sf        <= '0;
       lock_cr        <= '0;
       lock_length    <= '0;
-      lock_symbols   <= '0;
-      lock_cfo       <= '0;
       window_valid   <= 1'b0;
       window_store   <= 1'b0;
-      window_chan    <= '0;
       window_id      <= '0;
       window_final   <= 1'b0;
-      realign_valid  <= 1'b0;
-      realign_chan   <= '0;
-      realign_start  <= '0;
       release_valid  <= 1'b0;
       release_id     <= '0;
       ev_packet_lost <= 1'b0;
@@ -624,20 +734,13 @@ module sync_tracker (
     end else begin
       lock_valid     <= decide_go && do_lock;
       lock_id        <= desc_next;
-      lock_chan      <= sum_chan;
       lock_sf        <= work_sf;
       lock_cr        <= work_cr;
       lock_length    <= work_length;
-      lock_symbols   <= symbols[6:0];
-      lock_cfo       <= offset_c;
       window_valid   <= decide_go && do_window;
       window_store   <= do_store;
-      window_chan    <= sum_chan;
       window_id      <= work_id;
       window_final   <= do_final;
-      realign_valid  <= decide_go && do_lock;
-      realign_chan   <= sum_chan;
-      realign_start  <= data_start;
       release_valid  <= (event_go && (event_abort || event_lost)) || (decide_go && do_release);
       release_id     <= event_go ? packet_id[event_chan] : work_id;
       ev_packet_lost <= (event_go && event_lost) || (decide_go && do_lost);

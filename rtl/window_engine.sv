@@ -104,6 +104,8 @@ module window_engine (
   logic [9:0]  osc_phase;
   logic [15:0] mul_a_re;
   logic [15:0] mul_a_im;
+  logic        mul_wide;
+  logic        mul_upper;
   logic [15:0] mul_w_re;
   logic [15:0] mul_w_im;
   logic [15:0] mul_p_re;
@@ -160,6 +162,8 @@ module window_engine (
     .osc_phase         (osc_phase),
     .mul_a_re          (mul_a_re),
     .mul_a_im          (mul_a_im),
+    .mul_wide          (mul_wide),
+    .mul_upper         (mul_upper),
     .mul_p_re          (mul_p_re),
     .mul_p_im          (mul_p_im),
     .mag_clear         (mag_clear),
@@ -212,6 +216,8 @@ module window_engine (
     .rst_n  (rst_n),
     .scan_en (scan_en),
     .enable (advance),
+    .wide   (mul_wide),
+    .upper  (mul_upper),
     .a_re   (mul_a_re),
     .a_im   (mul_a_im),
     .w_re   (mul_w_re),

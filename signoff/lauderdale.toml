@@ -145,8 +145,8 @@ model = ["views/bondpad_70x70.v"]
 # Code that no input can reach.
 [[coverage.exclude]]
 module = "bin_store_manager"
-text = ["(chain_addr < 7'(SLOTS))", "(link_slot < 7'(SLOTS))"]
-reason = "every slot number comes from the free-slot search over the 96 slots, so no index of 96 or more reaches the chain ports"
+text = ["(chain_addr < 7'(SLOTS))"]
+reason = "every slot number comes from the allocation scan over the 96 slots, so no index of 96 or more reaches the chain read port"
 
 [[coverage.exclude]]
 module = "complex_multiplier"
@@ -154,14 +154,9 @@ text = ["if (shifted > 18'sd32767) begin", "end else if (shifted < -18'sd32768) 
 reason = "the operands come from 12-bit samples, and the dechirp and the halving butterflies keep every part below about 2,900, far inside 16 bits"
 
 [[coverage.exclude]]
-module = "demapper"
-text = ["if (extrinsic > 13'sd63) begin"]
-reason = "metrics have 4 bits and the best bin on each side of a symbol bit has a partner across that bit alone with the same other priors, so the value stays within 15 of zero; bits above SF have no bin with a one and only fall"
-
-[[coverage.exclude]]
 module = "block_decoder"
-text = ["end else if (extrinsic > 13'sd63) begin", "end else if (extrinsic < -13'sd64) begin"]
-reason = "its inputs stay within 15 of zero, and every codeword bit lies in a codeword of weight 4 or less, so the extrinsic prior stays within 45 of zero"
+text = ["if (margin > 11'sd127) begin", "end else if (margin < -11'sd128) begin", "end else if (extrinsic > 9'sd63) begin", "end else if (extrinsic < -9'sd64) begin"]
+reason = "its inputs stay within 15 of zero, and every codeword bit lies in a codeword of weight 4 or less, so the margin stays within 60 and the extrinsic prior within 45 of zero"
 
 [[coverage.exclude]]
 module = "sram_*"
