@@ -85,78 +85,134 @@ the payload to the result buffer.
 Size
 ~~~~
 
-The specification estimates about 31,000 cells at the smallest accepted lane count. Synthesis of
-the frozen RTL (af3163f) on the standard-cell revision that sign-off reads gives 51,986 cells at 8
-lanes, 8,966 of them registers, and 3.43 mm2 with the twelve macros (run 021; the kit's later
-revision gave 52,206). The table gives the measured count by unit against the architecture's estimate.
-The choice of 8 lanes, the nearest to the estimate, and the trial syntheses at 16 and 32 lanes are
-recorded in run 004.
+The specification estimates about 31,000 cells at the smallest accepted lane count. The
+architecture's estimates by unit add up to 33,300 at 16 lanes, and the demapper's 350 cells a lane
+bring them to 30,464 at the 8 lanes that the chip uses (run 004 records the choice). Release 1.0.1
+came out at 51,986 cells (8,966 registers). Run 023 split that count by structure: 45% of it was
+multiplexers, most of them in front of flops with an enable, because the kit has no flop with one,
+and four arrays (the decoder's prior banks, the slot links, the block decoder's symbol rows and
+compare trees) held about 12,300 cells.
+
+The RTL of release 1.1 gates the clock of every register bank that loads under an enable, which
+removes those multiplexers, and restructures the largest arrays (section Clocks and resets, and run
+024). Synthesis gives 33,245 cells, 8,354 of them registers and 287 clock gates. The table gives
+both counts by unit against the estimates, all at 8 lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (af3163f, run 021)
-     - Estimate
+     - Release 1.0.1 (run 021)
+     - Release 1.1 RTL (run 024)
+     - Estimate at 8 lanes
+     - Estimate, corrected
    * - demapper (8 lanes)
      - 9,981
-     - 5,600 at 16 lanes
+     - 4,418
+     - 2,800
+     - 4,400
    * - block decoder
      - 8,812
+     - 5,621
+     - 5,500
      - 5,500
    * - bin-store manager and bin store
      - 7,786
+     - 4,491
      - 2,400
+     - 4,500
    * - complex multiplier
      - 5,297
+     - 3,892
+     - 4,000
      - 4,000
    * - FFT engine
      - 4,842
+     - 3,324
+     - 3,000
      - 3,000
    * - sync tracker
      - 3,177
+     - 2,166
+     - 2,600
      - 2,600
    * - SPI slave, register file and result buffer
      - 2,462
+     - 1,851
+     - 1,800
      - 1,800
    * - SRAM wrappers (clock gates, BIST collars, read registers)
      - 1,959
-     - 2,200 with the BIST sequencer
+     - 1,933
+     - 2,000
+     - 2,000
    * - BIST sequencer
      - 193
-     - with the wrappers
+     - 172
+     - 200
+     - 200
    * - sample writer
      - 1,599
+     - 994
+     - 900
      - 900
    * - oscillator
      - 1,473
+     - 1,167
+     - 1,800
      - 1,800
    * - sample front end and FIFO
      - 1,351
+     - 745
+     - 1,200
      - 1,200
    * - log magnitude
      - 1,184
+     - 1,011
+     - 1,000
      - 1,000
    * - decode control
      - 889
-     - \-
+     - 759
+     - 500
+     - 760
    * - packet checker
      - 606
-     - 900
+     - 435
+     - 600
+     - 600
    * - clocks and resets
      - 32
-     - 300
+     - 32
+     - 100
+     - 100
    * - pads and glue
      - 343
+     - 234
      - 64
+     - 234
    * - total
      - 51,986
-     - about 31,000
+     - 33,245
+     - 30,464
+     - 34,594
 
-Most of the excess is registers that the function needs (the decoder's two prior banks and its
-deinterleave buffer, the bin-store manager's 96-entry slot chain with two read ports) and a
-multiplexer in front of every flop with an enable, because the kit has no flop with one. The
-layout adds clock trees, repair and hold cells, scan lockup latches and the pad ring to these
+Four units stay more than 1.3 times above their estimate. Their corrected estimates follow what
+the function needs, by structure (run 024, ``make cells-by-structure``):
+
+- Demapper. The priors of the next block arrive while the current block still has up to seven
+  rows to read, so the unit holds two blocks of priors whatever the lane count: 945 bits in
+  flops. The running maxima keep 18 compare-and-hold registers with their compares. The 350 cells
+  a lane apply to the lanes alone.
+- Bin-store manager and bin store. The slot links of 96 slots (538 bits, each row behind its own
+  clock gate), the one 96-way read port that the decoder, the channel advance and the free walk
+  share, and the slot-free bits make up most of it. A ring allocator would be far smaller, but it
+  can refuse a packet while enough slots are free, which the interface forbids.
+- Decode control. The architecture gives it no estimate of its own. It holds the pass sequencer,
+  the prefetch of the next block's priors and the pass and loop counters.
+- Pads and glue. About 170 buffers and inverters at the core's boundary come with the 64 pads.
+
+The layout adds clock trees, repair and hold cells, scan lockup latches and the pad ring to these
 counts.
 
 Packet format

@@ -213,7 +213,7 @@ def word_view(rtl_files, liberty_files):
     with tempfile.TemporaryDirectory() as folder:
         dump = Path(folder) / "core.json"
         script = (" ".join(f"read_liberty -lib {path};" for path in liberty_files)
-                  + f" read_slang {' '.join(rtl_files)} --top lauderdale_core;"
+                  + f" read_slang --ignore-assertions {' '.join(rtl_files)} --top lauderdale_core;"
                   + f" hierarchy -top lauderdale_core; proc; opt; memory -nomap; opt; wreduce; opt_clean; write_json {dump}")
         run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=1200)
         if run.returncode or not dump.exists():
