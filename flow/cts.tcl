@@ -16,6 +16,69 @@ if {[llength $roots] != 3} {
   utl::error FLW 990 "[llength $roots] clock roots found, not the clk pad and two test clock muxes"
 }
 
+# GATED REGISTER BANKS
+# With a list of roots the tree builder leaves every other clock net as it is, so the clock gates
+# of the register banks get their trees first, in a call of their own. Each gate's clock pin then
+# gets a negative latency of its own tree's delay, which the main tree builds as skew, so that the
+# registers behind a gate clock with the others. The SRAM wrappers' gates drive only their macro's
+# two clock pins and keep no tree, so that the macro keeps its lead.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { continue }
+  if {[string match {*.u_clock_gate.u_gate} [$inst getName]]} { continue }
+  lappend gates $inst
+}
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -clk_nets [lmap inst $gates { [[$inst findITerm GCLK] getNet] getName }]
+
+# Late arrival of a functional clock's rising edge at a pin at the slow corner, with the trees
+# built so far, as a list of the clock and the time; the clock is the first found unless named.
+proc gate_arrival {pin {clock {clk_core|clk_smp|clk_spi}}} {
+  utl::redirectStringBegin
+  report_arrival -scene slow -digits 5 $pin
+  set text [utl::redirectStringEnd]
+  if {[regexp "\\(($clock) \\^\\) r -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> found late]} {
+    return [list $found $late]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set gate_clock_pins {}
+foreach inst $gates {
+  lassign [gate_arrival [get_pins [$inst getName]/CLK]] clock start
+  set delays {}
+  foreach net [list [[$inst findITerm GCLK] getNet]] {
+    # Walk the gate's tree down to its registers.
+    set queue [list $net]
+    while {[llength $queue] > 0 && [llength $delays] < 16} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match {sg13g2_[bi][un][fv]_*} $master]} {
+          lappend queue [[$sink findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          set arrival [lindex [gate_arrival [get_pins [$sink getName]/CLK] $clock] 1]
+          if {$arrival ne ""} { lappend delays [expr {$arrival - $start}] }
+        }
+      }
+    }
+  }
+  if {$clock eq "" || [llength $delays] == 0} {
+    utl::error FLW 991 "no clock arrival through the gate [$inst getName]"
+  }
+  set delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  set pin [get_pins [$inst getName]/CLK]
+  set_clock_latency [expr {-$delay}] $pin
+  lappend gate_clock_pins [$inst getName]/CLK
+}
+unset_propagated_clock [all_clocks]
+set ::gate_clock_pins $gate_clock_pins
+utl::info FLW 992 "[llength $gates] gated register banks with their own trees"
+
 # SRAMS AHEAD OF THEIR READ REGISTERS
 # Every SRAM clock pin gets a negative latency that the tree builds as skew. The macro then clocks
 # before its read registers, which adds the lead to its 6.5 ns read path and to the hold margin at
