@@ -420,6 +420,8 @@ cleared by the datapath reset unless the table says otherwise.
 A spreading-factor code of 3 acts as SF9, and a preamble count of 0 or 1 reads back as written
 and acts as 2. ``RESULT`` means that ``RESULT_LEVEL`` is not 0. ``PASS_CYCLES_LO`` and ``_HI`` are
 read live, so the host should read them while the decoder is idle.
+With 8 demapper lanes the prior loop of every block takes 21 cycles at SF7 and 23 at SF9, which
+``PRIOR_LATENCY`` shows after a decode at that spreading factor.
 
 A write to a channel's ``CH_CONFIG``, ``CH_LENGTH`` or ``CH_SYNC`` aborts that channel's locked packet,
 if any, and counts it in ``ABORTS``. The host should configure a channel while it is disabled. A

@@ -52,6 +52,20 @@ Bench runs
    * - ``test=irq``
      - each interrupt bit, write-one-to-clear, masking, sync symbols one bin off
 
+A second bench of the same top (``tb/extra_tb.sv``) runs in the mutation check. It drives random
+tag and data on the sample port in every cycle in which ``smp_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=latency``
+     - the ``iterate`` case on channel 2, then an SF9 packet at 4/6 with a wrong CRC, each
+       followed by the exact ``PRIOR_LATENCY`` of its spreading factor
+   * - ``test=interleave``
+     - two SF7 packets on channels 0 and 1 whose I words both go out ahead of their Q words
+
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
 words. The workload keeps its real rate. The twelve runs took 63.7 s in the sign-off run of run 021,

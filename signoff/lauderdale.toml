@@ -141,6 +141,14 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
 model = ["views/bondpad_70x70.v"]
 
+# EXTRA BENCH
+# Pin-level runs beside the chip testbench: exact prior-loop latency and sample words of two
+# channels crossed at the port, with random data while smp_valid is low.
+[[extra_bench]]
+top = "extra_tb"
+files = ["tb/bench_pkg.sv", "tb/bench_host_pkg.sv", "tb/extra_runs_pkg.sv", "tb/bench_if.sv", "tb/extra_tb.sv"]
+plusargs = ["+test=latency", "+test=interleave"]
+
 # COVERAGE
 # Code that no input can reach.
 [[coverage.exclude]]
