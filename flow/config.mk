@@ -25,16 +25,19 @@ export ADDITIONAL_GDS = $(VIEW_SRAM_GDS)
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
 
 # FLOORPLAN
-# The outline was derived from the synthesized area at the RTL freeze (outline.tcl) and is kept.
-export DIE_AREA = 0 0 2898 2898
-export CORE_AREA = 359.52 362.88 2538.48 2535.12
+# The outline was derived from the synthesized area of the release 1.1 RTL freeze (outline.tcl) and
+# is kept.
+export DIE_AREA = 0 0 2818 2818
+export CORE_AREA = 359.52 362.88 2458.48 2455.12
 export CORE_UTILIZATION_TARGET = 56
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_BAND_SHARES = 1 1.1 1
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export CORE_STRAP_PITCH = 134.4
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
 export DONT_BUFFER_PORTS = 1
 

@@ -26,21 +26,34 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 
+# The east column is as wide as its widest macro, so the shorter result buffer ends at the spine.
+set column_width 0.0
+foreach inst $macros {
+  set column_width [expr {max($column_width, double([[$inst getMaster] getWidth]) / $micron)}]
+}
+
 # ROW HEIGHTS
-# The three bands share what the six rows leave of the core's height. R2 and R3, and R4 and R5,
-# stand back to back with a gap, because the macros' own NWell and Metal2 reach their edges and
-# would break the kit's spacing rules (NW.b1 1.8 um, M2.b) where two macros abut.
+# The three bands share what the six rows leave of the core's height, in the shares of
+# MACRO_BAND_SHARES (south to north), which follow the logic that each band holds. R2 and R3, and
+# R4 and R5, stand back to back with a gap, because the macros' own NWell and Metal2 reach their
+# edges and would break the kit's spacing rules (NW.b1 1.8 um, M2.b) where two macros abut.
 set row_height 191.34
 set row_gap 2.0
-set band [expr {($core_y1 - $core_y0 - 6 * $row_height - 2 * $row_gap) / 3.0}]
+set free_height [expr {$core_y1 - $core_y0 - 6 * $row_height - 2 * $row_gap}]
+set shares $::env(MACRO_BAND_SHARES)
+if {[llength $shares] != 3} {
+  utl::error FLW 923 "MACRO_BAND_SHARES needs three shares, not '$shares'"
+}
+set share_sum [tcl::mathop::+ {*}$shares]
+lassign [lmap share $shares { expr {$free_height * $share / $share_sum} }] band_a band_b band_c
 set row_y [dict create \
   R1 $core_y0 \
-  R2 [expr {$core_y0 + $row_height + $band}] \
-  R3 [expr {$core_y0 + 2 * $row_height + $band + $row_gap}] \
-  R4 [expr {$core_y0 + 3 * $row_height + 2 * $band + $row_gap}] \
-  R5 [expr {$core_y0 + 4 * $row_height + 2 * $band + 2 * $row_gap}] \
+  R2 [expr {$core_y0 + $row_height + $band_a}] \
+  R3 [expr {$core_y0 + 2 * $row_height + $band_a + $row_gap}] \
+  R4 [expr {$core_y0 + 3 * $row_height + $band_a + $band_b + $row_gap}] \
+  R5 [expr {$core_y0 + 4 * $row_height + $band_a + $band_b + 2 * $row_gap}] \
   R6 [expr {$core_y1 - $row_height}]]
-utl::info FLW 920 [format "bands of %.1f um between the macro rows" $band]
+utl::info FLW 920 [format "bands A, B and C of %.1f, %.1f and %.1f um between the macro rows" $band_a $band_b $band_c]
 
 # PLACEMENT
 set placed {}
@@ -55,9 +68,8 @@ foreach {row orient names} $macro_rows {
     }
     set inst [lindex $found 0]
     set master [$inst getMaster]
-    set width [expr {double([$master getWidth]) / $micron}]
     set height [expr {double([$master getHeight]) / $micron}]
-    set x [expr {$column eq "west" ? $core_x0 : $core_x1 - 784.48}]
+    set x [expr {$column eq "west" ? $core_x0 : $core_x1 - $column_width}]
     set y [dict get $row_y $row]
     # The result buffer is shorter than its row and sits on the north edge with its pins down.
     if {$row eq "R6"} { set y [expr {$core_y1 - $height}] }

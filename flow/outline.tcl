@@ -26,8 +26,8 @@ if {![env_var_exists_and_non_empty DIE_AREA]} {
     }
   }
 
-  # The macro rows need two 784.48 um macros and a 300 um spine across, and six 191.34 um rows and
-  # three bands of at least 200 um upward.
+  # The macro rows need two 784.48 um macros and a 300 um spine across, and
+  # six 191.34 um rows and three bands of at least 200 um upward.
   set side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION_TARGET) / 100.0))}]
   set least_side [expr {max(2 * 784.48 + 300.0, 6 * 191.34 + 3 * 200.0)}]
   if {$side < $least_side} {
@@ -37,6 +37,13 @@ if {![env_var_exists_and_non_empty DIE_AREA]} {
   set margin_x 359.52
   set margin_y 362.88
   set die [expr {ceil(($side + 2 * $margin_y) / 2.0) * 2.0}]
+
+  # The ring needs two 180 um corners and sixteen 80 um pads a side, with a 1 um filler between
+  # neighbours, inside the 140 um of bond pad and seal ring.
+  set ring_side [expr {2 * 140.0 + 2 * 180.0 + 16 * 80.0 + 15 * 1.0}]
+  if {$die < $ring_side} {
+    utl::error FLW 902 [format "die of %.0f um is below the %.0f um that the pad ring needs" $die $ring_side]
+  }
   set ::env(DIE_AREA) [list 0 0 $die $die]
   set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$die - $margin_x}] [expr {$die - $margin_y}]]
   utl::info FLW 901 [format "cells %.0f um2, macros %.0f um2, core %.1f um square, die %.0f um" \
