@@ -65,10 +65,15 @@ module block_decoder #(
 
       clock_gate u_row_gate (.clk(clk), .enable(row_load[r]), .scan_en(scan_en), .gclk(row_clk[r]));
 
+      // Each row is a register of its own, so that no array is written on several clocks.
+      logic [62:0] row_word;
+
       always_ff @(posedge row_clk[r]) begin
-        for (int i = 0; i < 9; i++) begin
-          buffer[r][i] <= ext_row[7*i +: 7];
-        end
+        row_word <= ext_row;
+      end
+
+      for (genvar i = 0; i < 9; i++) begin : g_value
+        assign buffer[r][i] = row_word[7*i +: 7];
       end
     end
   endgenerate

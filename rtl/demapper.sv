@@ -416,7 +416,8 @@ module demapper #(
   generate
     for (genvar i = 0; i < 9; i++) begin : g_running_bit
       for (genvar b = 0; b < 2; b++) begin : g_running_side
-        logic running_clk;
+        logic    running_clk;
+        metric_t maximum;
 
         clock_gate u_running_gate (
           .clk     (clk),
@@ -425,9 +426,12 @@ module demapper #(
           .gclk    (running_clk)
         );
 
+        // Each maximum is a register of its own, so that no array is written on several clocks.
         always_ff @(posedge running_clk) begin
-          running[i][b] <= candidate[i][b];
+          maximum <= candidate[i][b];
         end
+
+        assign running[i][b] = maximum;
       end
     end
   endgenerate
