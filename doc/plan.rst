@@ -93,7 +93,7 @@ multiplexers, most of them in front of flops with an enable, because the kit has
 and four arrays (the decoder's prior banks, the slot links, the block decoder's symbol rows and
 compare trees) held about 12,300 cells.
 
-The RTL of release 1.1 gates the clock of every register bank that loads under an enable, which
+The RTL of release 1.1 was frozen at commit 38de10b. It gates the clock of every register bank that loads under an enable, which
 removes those multiplexers, and restructures the largest arrays (section Clocks and resets, and run
 024). Synthesis gives 33,245 cells, 8,354 of them registers and 287 clock gates. The table gives
 both counts by unit against the estimates, all at 8 lanes.
@@ -575,6 +575,23 @@ switched to ``clk`` by clock muxes. Crossings:
 
 The chip is timed flat, so flat timing across a hierarchy does not arise.
 
+Clock gates
+~~~~~~~~~~~
+
+Every register bank that loads under an enable takes its clock from a gate of its own, the kit's
+scan-enabled gating cell behind the ``clock_gate`` wrapper. The gate's enable is the load enable
+that it replaces, and its test enable is ``scan_en``, so every gated register still shifts in scan
+mode and takes the capture clock as its enable allows. Release 1.1 has 287 gates: one at each SRAM
+and 275 on register banks, from the rows of the demapper's prior bank and each running maximum to
+the configuration registers of each channel. Gates of the core and sample domains also open while
+their domain's reset is asserted, so that a register with a nonzero reset value takes it on the
+first clock of reset in simulators that see no reset edge at time zero.
+
+The clock tree hook builds each gate's own tree first and then sets a negative latency on the
+gate's clock pin equal to that tree's delay, which the main tree builds as skew, so gated and free
+registers clock together. The gates' setup and hold checks are timed in every mode like any
+register's.
+
 Timing at the ports
 -------------------
 
@@ -632,21 +649,33 @@ lockup latch that borrows.
 Floorplan
 ---------
 
-The die and core are square and the outline follows the synthesized area. With flops counted at
-the size of their scan twins, the cells take 0.96 mm2 and the twelve macros 1.68 mm2, so 56%
-utilization gives a core of 2,172 um a side. The pad ring takes 140 um of seal ring and bond pad,
-180 um of pad and about 40 um for the core ring on each side. The margins of 359.52 um across and
-362.88 um upward put the core corner on the 0.48 um site grid and the 3.78 um row grid, which gives
-a 2,898 um die and a core of 2,178.7 by 2,169.7 um (run 004). The RTL was frozen at commit
-af3163f with this outline, and the final layout fills 57.9% of the core with cells and macros
-(run 021, sign-off's figure). The die area of 8,398,404 um2 meets the limit of 8,400,000 um2 that
-the locked goals set at the freeze.
+The die and core are square and the outline follows the synthesized area. For release 1.1 the
+outline was derived again from the frozen RTL (section Size). With flops counted at the size of
+their scan twins, the cells take 0.770 mm2 and the twelve macros 1.679 mm2, so 56% utilization
+gives a core of 2,091 um a side. The pad ring takes 140 um of seal ring and bond pad, 180 um of pad
+and about 40 um for the core ring on each side. The margins of 359.52 um across and 362.88 um
+upward put the core corner on the 0.48 um site grid and the 3.78 um row grid, which gives a 2,818
+um die (7,941,124 um2) and a core of 2,098.6 by 2,090.3 um on the row grid. The pad ring's own minimum is 1,935 um
+a side (two 180 um corners and sixteen 80 um pads with a 1 um filler between them, inside the 140
+um of bond pad and seal ring), which the floorplan script checks. The outline is given to the flow
+as DIE_AREA and CORE_AREA. Release 1.0.1 had a 2,898 um die for 0.96 mm2 of cells.
 
 Six macro rows of 191.34 um stand south to north, each with one macro flush with the west core
-edge and one flush with the east edge. The central spine between them is 610 um wide. The three
-logic bands share what the rows leave of the height, 339.2 um each. R2 and R3, and R4 and R5,
-stand back to back 2 um apart, because each macro's own Metal2 and NWell reach its edge and two
-abutting macros would break the kit's spacing rules (NWell 1.8 um).
+edge and one flush with the east edge. The central spine between them is 530 um wide. The three
+logic bands share what the rows leave of the height in the shares 1, 1.1 and 1, so band B, which
+the four bin banks of R3 and R4 face and whose east end carries their read buses to the bin store,
+is 332.9 um tall and bands A and C are 302.7 um. R2 and R3, and R4 and R5, stand back to back 2 um
+apart, because each macro's own Metal2 and NWell reach its edge and two abutting macros would break
+the kit's spacing rules (NWell 1.8 um).
+
+Release 1.0.1's global route overflowed at the spine's mouths beside the east macro pairs. The
+trials of run 025 found that every overflowing gcell edge of the new outline lay under a TopMetal1
+strap, whose via stacks down to the Metal1 rails take more than half of the Metal2 to Metal5 tracks
+of each gcell they cross. The TopMetal1 straps therefore stand 134.4 um apart, twice release
+1.0.1's pitch, which the drop budget allows (section Power grid). Channels between the macros and
+the core's west or east edge, a taller band C, and two bin banks moved to the west column were
+tried as well and routed worse, because they narrowed the spine or moved the crossing traffic to
+the other side. Run 025 gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -682,12 +711,11 @@ abutting macros would break the kit's spacing rules (NWell 1.8 um).
 
 Macros are never rotated, because their supply pins run upright on Metal4 under horizontal Metal5
 straps. Each has a 10 um halo. Signals cross a macro row only through the spine. The placer, not a
-fence, puts each unit. In the final layout of run 021 the window engine fills the spine of rows R1
-and R2 and band A east of the sample front end, which sits in band A west of the spine. The packet
-finder fills band B west of its east end and the spine of rows R2 and R3, and the register file
-sits beside it in the spine of row R3 and band B. The SPI slave and BIST sequencer gather at the
-east end of band B, nearest the east pads, and the packet decoder fills band C and the spine of
-rows R4 to R6 (the README's picture colours them).
+fence, puts each unit. In the final layout of run 026 the window engine fills the spine of rows R1
+to R3 and band A around it, with the sample front end west of it in band A. The packet finder fills
+band B west of the spine and the spine of rows R3 and R4, and the register file, SPI slave and
+BIST sequencer sit in band B east of the spine, nearest the east pads. The packet decoder fills
+band C and the spine of rows R4 to R6 (the README's picture colours them).
 
 The pads follow the architecture's pinout. The core supply pads of the north and south sides sit
 in the west half of their sides, since the west side has no core supply:
@@ -702,7 +730,7 @@ in the west half of their sides, since the west side has no core supply:
   ``smp_valid``, ``smp_data[6]`` to ``[11]``.
 
 Signals route on Metal2 to Metal5. Scan flops replace every flop after the floorplan, and six chains
-of about 1,495 flops are stitched by location after global placement, with a lockup latch where a
+of 1,388 or 1,389 flops are stitched by location after global placement, with a lockup latch where a
 chain changes clock tree and no chain ending on a synchronizer's first stage.
 
 Power grid
@@ -710,8 +738,9 @@ Power grid
 
 A core ring on TopMetal1 and TopMetal2 (10 um wide, 3 um apart, 5 um off the core) joins the six
 VDD and six VSS pads, each through a strap of its own up to 40 um wide, since the flow's pad
-connection reached only two of them. TopMetal1 straps run vertically (4 um at a 67.2 um pitch) and
-TopMetal2 straps horizontally (6 um at 67.2 um), Metal1 follows the cell rows, and each SRAM gets
+connection reached only two of them. TopMetal1 straps run vertically (4 um at a 134.4 um pitch
+since release 1.1, 67.2 um before) and TopMetal2 straps horizontally (6 um at 67.2 um), Metal1
+follows the cell rows, and each SRAM gets
 Metal5 straps of its own (below).
 
 .. figure:: images/power_grid.png
@@ -722,8 +751,9 @@ Metal5 straps of its own (below).
    red and the VSS pads in green. The Metal1 rails are left out.
 
 The workload's power is taken over the window in which the demapper iterates on a full store while
-the transform serves all four channels, which the workload run marks. Sign-off reads 63.43 mW there
-(16.5 mW of it in the clock network) and a static drop of 0.26% on VDD (run 021), against the limit
+the transform serves all four channels, which the workload run marks. Sign-off reads 36.99 mW there
+for release 1.1 (15.16 mW of it in the clock network) and a static drop of 0.52% on VDD (run 026),
+where release 1.0.1 read 63.43 mW and 0.26% with straps half as far apart (run 021), against the limit
 of 1.6% at the workload's own power, which is the 2% target at 1.25 times since a static drop is
 linear in the load. An estimate by hand before the first analysis gave about 1 mV across the mesh
 and 0.2 mV in the pad straps, the same order as the 3.1 mV read.
@@ -810,7 +840,11 @@ Electromigration
 ~~~~~~~~~~~~~~~~
 
 Every grid wire, via and pad connection must carry less than 70% of its DC electromigration limit at
-125 C and 1.25 times the workload's current. The kit gives its limits as the DCCURRENTDENSITY
+125 C and 1.25 times the workload's current. The first full pass of release 1.1 misses this on its Metal1
+rails: with the TopMetal1 straps 134.4 um apart, a rail in the spine carries 0.181 mA at 1.25 times
+the load, 100.7% of the 70% budget, and a cell pin 106.0% (run 026, ``make em-check``), where
+release 1.0.1's worst wire stood at 31.8% of the limit. The strap pitch has to come back towards
+100.8 um, or the stacks to the rails closer together, before release 1.1 closes. The kit gives its limits as the DCCURRENTDENSITY
 figures of the technology LEF, in mA per um of width for a metal and in mA per cut for a via. The
 LEF names no temperature. The SG13G2 Process Specification, section Maximum Current Densities, gives
 the same figures for 11 years at 105 C, one temperature for every layer.

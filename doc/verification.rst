@@ -146,7 +146,14 @@ cycles, which no run lines up:
 Mutation check
 --------------
 
-The mutation check of the frozen RTL, run with the collision case added to ``test=iterate``
+On the release 1.1 RTL, with the extra bench, the check catches 25 of 30 mutants over all modules
+(the bar is 26) and 16 of 20 in control logic (the bar is 14) in the sign-off run of run 026. The
+prover set one survivor aside as equivalent, once the demapper's running maxima and the block
+decoder's symbol rows became registers of their own, so that no array is written on several
+clocks. The survivors and the mutant comparison of them are described below. The miss is listed
+in signoff/pending.
+
+The mutation check of the release 1.0.1 RTL, run with the collision case added to ``test=iterate``
 (sign-off's design, bench and mutants checks only), caught 27 of 30 mutants over all modules and
 14 of 20 in control logic, against bars of 26 and 14. The twelve runs took 40.2 s in that check.
 The sign-off run of run 021 gave the same 27 of 30 (90%) and 14 of 20 (70%), with the same nine
@@ -202,23 +209,81 @@ left reset two ``clk`` cycles after ``rst_n``. It is no longer drawn. Reproduced
 all twelve runs, because in test mode the first sample reaches the FIFO three edges after ``rst_n``
 rises and the read side sees it through its pointer synchronizer two edges later either way.
 
-For the three reset and clock mutants, ``make mutant-compare`` compares every change of every
-output pin of the RTL with that of a copy of the RTL that carries the mutant. The mutants are
-written as text edits to a copy of ``rtl/``, and an edit whose text is not found exactly once
-stops the target. Each seed runs 24 test-mode sessions with both functional clocks running, each
-with a ``rst_n`` pulse and one SPI frame clocked by ``clk`` (writes of ``IRQ_ENABLE``,
-``CH_CONFIG`` and ``CONTROL``, reads of ``SMP_DROPS``, ``IRQ_STATUS`` and ``ID``). Sample words
-change between the rising and the falling ``clk`` edge, and every fourth session runs a self-test.
-Then 8 func-mode sessions follow, with ``rst_n`` across sample traffic, a sample reset and
-``SMP_DROPS`` reads. The run also records the signals at the mutants' sites, to show that it
-reached each mutant. With six seeds (run 018) no output change differed for any of the three
-mutants. Each of them still changed its own site in every seed. The power-on reset reached the
-sample domain one ``smp_clk`` edge late in 7 resets a seed, the sample port took its words on the
-falling ``clk`` edge, and 3 to 6 resets a seed met a transform read enable that the mutant cleared
-one ``clk`` edge late. As a control, a copy with the SPI test clock mux's ``clk`` input inverted
-differed in 240 to 304 output changes for every seed, and the target fails when the control
-does not differ or a run does not complete. The comparison does not stop ``smp_clk`` through
-``rst_n``, which the specification does not allow.
+Mutant comparison
+~~~~~~~~~~~~~~~~~
+
+``make mutant-compare`` compares every change of every output pin of the RTL with that of a copy
+of the RTL that carries one mutant. The mutants are written as text edits to a copy of ``rtl/``
+(``tb/mutant_edits.toml``), and an edit whose text is not found exactly once stops the target.
+Each seed runs 24 test-mode sessions with both functional clocks running, each with a ``rst_n``
+pulse and one SPI frame clocked by ``clk`` (writes of ``IRQ_ENABLE``, ``CH_CONFIG`` and
+``CONTROL``, reads of ``SMP_DROPS``, ``IRQ_STATUS`` and ``ID``). Sample words change between the
+rising and the falling ``clk`` edge, and every fourth session runs a self-test. Then 8 func-mode
+sessions follow, with ``rst_n`` across sample traffic, a sample reset and ``SMP_DROPS`` reads. The
+run also records a few signals at the mutants' sites, and a mutant that changed none of them in
+any seed fails the target as not reached. A control copy with the SPI test clock mux's ``clk``
+input inverted must differ at the pins in every seed.
+
+The mutation check of the release 1.1 RTL catches 25 of 30 mutants over all modules. The edit
+file holds its five survivors, the control draw's surviving transform read enable, and the
+control. With six seeds (``MUTANT_THREADS=6``, 188 s in all) no output change of any mutant
+differed from the RTL's, and the control differed in 240 to 304 output changes a seed. The target
+still ends ``MUTANT COMPARE FAIL: 3 errors``, because three of the mutants were never reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Output changes differing
+     - Reached
+   * - 13, oscillator ``conjugate`` without reset
+     - ``osc_conjugate``
+     - 0 in every seed
+     - no
+   * - 23, ``SCE`` of ``u_demapper.u_ext_gate`` held at 0
+     - ``ext_gate_scan``
+     - 0 in every seed
+     - no
+   * - 25, second stage of ``u_smp_por_sync`` without reset
+     - ``smp_por_stage``
+     - 0 in every seed
+     - 14 site changes a seed
+   * - 26, prior write address bit 8 held at 0
+     - ``prior_addr_bit8``
+     - 0 in every seed
+     - no
+   * - 27, pin A1 of the sample clock mux inverted
+     - ``smp_clock_mux``
+     - 0 in every seed
+     - 76,702 to 77,900 site changes a seed
+   * - 92 (control draw), transform ``op_en`` without reset
+     - ``fft_op_en``
+     - 0 in every seed
+     - 6 to 12 site changes a seed
+
+Mutants 25, 27 and 92 behave as in run 018. The power-on reset reached the sample domain one
+``smp_clk`` edge late in 7 resets a seed, the sample port took its words on the falling ``clk``
+edge in test mode, and some resets met a transform read enable that the mutant cleared one ``clk``
+edge late. Only these three can be listed as harmless on this evidence.
+
+The other three show nothing, because the sessions never exercise their sites:
+
+- Mutant 23 changes the gate only while ``scan_en`` is high. The testbench holds ``scan_en`` at 0
+  throughout, so no session shifts scan and the test-mode sessions run on the functional path of
+  every clock gate.
+- Mutant 26 needs a prior write, and the random sample words never lock a channel, so no packet is
+  decoded. In seeds 1 and 2, probed by hand, the decoder wrote no prior word. The highest prior
+  word of a 96-symbol packet is 170, so bit 8 is never set by a valid packet either.
+- Mutant 13 differs only when a reset finds ``conjugate`` set, which needs the oscillator in down
+  mode, and only until the next gated clock edge. In seeds 1 and 2 the oscillator never ran in down
+  mode, and the mutant's flag was unknown only until the first gated clock edge of the power-up
+  reset.
+
+Each of these three records ``op_en`` as its site, since the site record holds no signal of the
+oscillator, the prior port or the clock gates. The comparison covers the RTL only, starts every
+run from an unknown state and never stops ``smp_clk`` through ``rst_n``, which the specification
+does not allow.
 
 Gate-level runs
 ---------------

@@ -21,3 +21,7 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 020,RTL af3163f (52206 cells),hold ECO rounds on the release 1.0 routed database,0.000,0.000,0.079,,,0,,,three rounds and 59 delay cells; every SRAM input meets 0.12 ns; A_BIST_DIN[37] +0.1975 ns fast
 021,RTL af3163f (51986 cells),whole flow and sign-off on one cell revision,0.000,0.000,0.098,0.0992,6,0,1057636,57.9,SIGNOFF FAIL on the record only (two figures moved) with the two listed items open; record renewed; hold positive under Liberty 0.1.3 and 0.1.4 in every mode and corner (runs/timing_by_revision.csv); ECO 100 cells in two rounds
 022,RTL af3163f (51986 cells),release 1.0.1 make signoff from a clean clone of e5caccf,0.000,0.000,0.098,0.0992,6,0,1057636,57.9,SIGNOFF OPEN with 28 checks passed incl. the record check and the two listed items open; same final DEF and netlist as run 021; bench 54 s; all own checks and hand-off checks pass; 75 min 34 s
+023,RTL af3163f (51986 cells),cells by structure from the release 1.0.1 netlist,,,,,,,,,multiplexers 45% of the cells; 6658 enable flops; four arrays about 12300 cells
+024,RTL 38de10b (33122 cells),release 1.1 RTL recovery in synthesis,,,,,,,,,clock gates on register banks and restructured arrays; bench passes at 64 cycles per symbol and a 23-cycle loop; target 42000 met
+025,RTL 4d62962 (33245 cells),floorplan trials through global route on the 2818 um outline,,,,,3,,,,channels and band shares tried; overflow lay under TopMetal1 straps; straps at 134.4 um gave 4 to 5 tracks and 2 with two-cut stacks
+026,RTL 38de10b (33122 cells),release 1.1 first full pass to GDS and whole sign-off,0.000,0.000,0.051,,3,0,989140,60.8,SIGNOFF FAIL on mutants (25 of 30) crossings (lockup after a synchronizer) clocks (shift port skew 1.27 ns) electrical (gated tree fanout) and record; power 36.99 mW; clock network 15.16 mW; em-check fails on Metal1 rails

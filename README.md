@@ -9,13 +9,58 @@ sample windows, the bin metrics of whole packets, the decoder's priors and the r
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final layout of run 021 (Release 1.0.1) without its wiring: the pad ring, the six macro rows
-facing their logic bands, and the central spine. Cells are coloured by unit: window engine green,
-packet finder yellow, packet decoder cyan, register file, SPI slave and BIST sequencer magenta,
-sample front end red. The power grid alone is drawn in the design plan, section Power grid. The
-stream adds the kit's seal ring and the fill.
+The picture is the final layout of run 026, the first full pass of release 1.1, without its
+wiring: the pad ring, the six macro rows facing their logic bands, and the central spine. Cells are
+coloured by unit: window engine green, packet finder yellow, packet decoder cyan, register file,
+SPI slave and BIST sequencer magenta, sample front end red. The power grid alone is drawn in the
+design plan, section Power grid. The stream adds the kit's seal ring and the fill.
 
-## Status
+## Release 1.1, in progress on the main branch
+
+The main branch is past release 1.0.1. Release 1.1 makes the same chip smaller and cooler: the same
+function at the pins, the same cycle budgets, the same 12 SRAMs, 8 demapper lanes and 64 pads, with
+fewer cells, gated clocks and a die sized from what is left. Its RTL is frozen at commit 38de10b,
+and its first full pass (run 026, made from commit 38de10b with the floorplan and grid of commit
+2cf2d27 and 38de10b) went through the whole flow and a whole sign-off run. It is **not signed off**
+and not closed: sign-off ends SIGNOFF FAIL, and every miss stands in signoff/pending.
+
+- RTL (run 024): every register bank that loads under an enable takes a gated clock from the kit's
+  scan-enabled gate, and the largest arrays were rebuilt (demapper prior store, block decoder
+  compare tree, bin-store links, complex multiplier on 12 x 16 arrays over two cycles). Run 023
+  measured release 1.0.1 by structure first. The design plan, section Size, gives every unit against
+  its 8-lane estimate.
+- Outline and floorplan (run 025): the die follows the frozen cells and macros at 56%. The
+  TopMetal1 straps stand twice as far apart and their via stacks are narrower, since every
+  overflowing gcell lay under one.
+- Checks: the prior loop and the demapper pass are measured at the SRAM pins and held equal to the
+  chip's counters on the RTL and the final netlist (`make macro-timing`, `make
+  macro-timing-netlist`). An extra bench answers mutant survivors.
+
+| Figure | Release 1.0.1 (run 022, commit e5caccf) | Release 1.1 first pass (run 026) |
+| --- | --- | --- |
+| Cells in synthesis (sign-off's count), registers | 51,986 (51,910), 8,966 | 33,122 (33,046), 8,329, 287 clock gates; target at most 42,000 |
+| Cell area, utilization | 1,057,636 um2, 57.9% | 989,140 um2, 60.8% |
+| Die, core | 2,898 um square, 2,178.7 x 2,169.7 um | 2,818 um square, 2,098.6 x 2,090.3 um |
+| Power, clock network (workload window) | 63.43 mW, 16.46 mW | 36.99 mW (target 50), 15.16 mW (target 10, missed) |
+| IR drop on VDD | 0.26% | 0.52% |
+| Electromigration, worst grid wire | 31.8% of the limit | 70.5%, over the 70% budget on Metal1 rails (missed) |
+| Wire length, vias | 4,101,506 um, 493,610 | 3,257,926 um, 372,357 |
+| Global route overflow at detailed routing | 6 tracks on 6 edges | 3 tracks on 3 edges (zero not reached) |
+| clk_core skew, insertion delay (slow) | 0.114 ns, 2.21 ns | 0.265 ns, 2.54 ns |
+| Worst setup, worst hold | 0.000 ns (lockup latch), +0.098 ns | 0.000 ns, +0.051 ns |
+| Register margins: clk_core, SRAM read, SRAM inputs | 1.574, 1.962, 2.573 ns | 0.776, 1.400, 2.037 ns |
+| Prior loop, demapper pass | 23 cycles, 63.96 cycles per SF9 symbol | 23 cycles, 63.96 cycles; equal at the SRAM pins on RTL and final netlist |
+| Mutants (all, control) | 27 of 30, 14 of 20 | 25 of 30 (missed), 16 of 20 |
+| Sign-off verdict | SIGNOFF OPEN (two listed items) | SIGNOFF FAIL: mutants, crossings, clocks (shift port skew), electrical (gated tree fanout), record; routing open |
+
+The failures of run 026 and their causes are in its run record; closing them is the next step,
+after the new outline joins the locked limits.
+
+Release 1.0.1 is built from its own commit: check out e5caccf (tag `release-1.0.1` where the tags
+were fetched) into a clean folder and run `make signoff` there (run 022 took 75 minutes at eight
+layout threads). Release 1.0 is commit 163bf85 (tag `release-1.0`).
+
+## Status of release 1.0.1
 
 The whole chip has been taken to a finished stream with seal ring and fill, and through a whole
 sign-off run in every mode at the slow, typical and fast corners. Release 1.0.1 (below) was rebuilt
