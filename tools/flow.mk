@@ -22,6 +22,9 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # own, which the clock tree hook passes on. The SRAMs' lead rests on it.
 TREE_SKEW_ARGS := -latency_as_skew
 
+# laypnr's tree builder takes the slew to aim at (CTS_MAX_SLEW) by an option of its own.
+TREE_SLEW_OPTION := -max_slew
+
 # laypnr warns with STA-3438 where an output's -min delay lies above its -max, as for irq, bist_done
 # and bist_fail: the host reads them asynchronously, so they have no hold requirement (-min 0) while
 # their 12 ns clock-to-out gives a -max of -3.305 ns.
@@ -33,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makef
   REPORTS_DIR=$(FLOW_BUILD)/reports OBJECTS_DIR=$(FLOW_BUILD)/objects \
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v ALLOWED_WARNINGS="$(ALLOWED_WARNINGS)" \
-  TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)" \
+  TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)" TREE_SLEW_OPTION="$(TREE_SLEW_OPTION)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts grt route eco final equivalence early check-floorplan layout-image
@@ -252,3 +255,29 @@ layout-image: $(IMAGE_DEF)
 	  $(PICTURES) -gui -no_splash flow/layout_image.tcl > $(IMAGE_NAME)_image.log 2>&1
 	test -s $(IMAGE_NAME).png && test -s $(IMAGE_NAME)_power_grid.png || (tail -5 $(IMAGE_NAME)_image.log; exit 1)
 	ls -l $(IMAGE_NAME).png $(IMAGE_NAME)_power_grid.png
+
+# CLOCK TREE STRUCTURE AND POWER
+# Tree cells by part and role and the sinks' levels, of the stage that CLOCK_STAGE names (the final
+# layout unless told otherwise); with a sign-off run's power folder, the power of each part, and
+# the typical-corner estimate of the stage's clock power on placement wires with its activity.
+CLOCK_STAGE ?= 6_final
+CLOCK_SIGNOFF ?= $(LAUDERDALE_ROOT)/build/signoff/lauderdale
+CLOCK_OUT ?= $(FLOW_BUILD)/reports/$(CLOCK_STAGE)_clock_structure
+.PHONY: clock-structure clock-power
+
+# Both read a finished stage as it is, and never rebuild it.
+clock-structure:
+	test -s $(RESULTS)/$(CLOCK_STAGE).odb
+	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/$(CLOCK_STAGE).odb REPORT=$(CLOCK_OUT).tsv \
+	  $(LAYOUT) -exit flow/report_clock_structure.tcl > $(CLOCK_OUT).log 2>&1 || (tail -5 $(CLOCK_OUT).log; exit 1)
+	python3 $(LAUDERDALE_ROOT)/scripts/clock_structure.py $(CLOCK_OUT).tsv \
+	  $(if $(wildcard $(CLOCK_SIGNOFF)/power/instances.tsv),--power $(CLOCK_SIGNOFF)/power/instances.tsv) | tee $(CLOCK_OUT).rpt
+
+# The activity is set by commands that only OpenROAD has, so the stage is read from its DEF.
+clock-power:
+	test -s $(RESULTS)/$(CLOCK_STAGE).def && test -s $(CLOCK_SIGNOFF)/activity/activity.tcl
+	cd $(LAUDERDALE_ROOT) && STAGE_DEF=$(RESULTS)/$(CLOCK_STAGE).def ACTIVITY=$(CLOCK_SIGNOFF)/activity/activity.tcl \
+	  REPORT=$(FLOW_BUILD)/reports/$(CLOCK_STAGE)_power.rpt CELL_REPORT=$(FLOW_BUILD)/reports/$(CLOCK_STAGE)_power_cells.tsv \
+	  $(ROUTED_TIMING) -exit flow/report_clock_power.tcl > $(FLOW_BUILD)/logs/$(CLOCK_STAGE)_power.log 2>&1 \
+	  || (tail -5 $(FLOW_BUILD)/logs/$(CLOCK_STAGE)_power.log; exit 1)
+	cat $(FLOW_BUILD)/reports/$(CLOCK_STAGE)_power.rpt
