@@ -28,7 +28,17 @@ foreach inst [$block getInsts] {
   if {[string match {*.u_clock_gate.u_gate} [$inst getName]]} { continue }
   lappend gates $inst
 }
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# The trees take buffers only. The flow's clock stage clones every inverter that drives registers
+# before it builds the main tree, one copy per register, and an inverter at a gated tree's leaves
+# became 5,324 single-register inverters and left their drivers over the fanout limit (run 027).
+# The main tree's build also resizes the cells behind the gates, to the largest buffer that it may
+# use, so the largest is kept out until the trees stand (post_cts.tcl). Slew at the registers is
+# aimed at the clock pin limit rather than at the library's pace, which halves the buffer sizes.
+set_dont_use $::env(CTS_DONT_USE)
+# TREE_SLEW_OPTION names the tree builder's own option for that aim.
+set slew_args [expr {[info exists ::env(TREE_SLEW_OPTION)] ? [list $::env(TREE_SLEW_OPTION) $::env(CTS_MAX_SLEW)] : {}}]
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets {*}$slew_args \
   -clk_nets [lmap inst $gates { [[$inst findITerm GCLK] getNet] getName }]
 
 # Late arrival of a functional clock's rising edge at a pin at the slow corner, with the trees
@@ -90,5 +100,6 @@ set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_clock_pins
 # TREE
 # TREE_SKEW_ARGS carries the tree builder's own option for building pin latencies as skew.
 set skew_args [expr {[info exists ::env(TREE_SKEW_ARGS)] ? $::env(TREE_SKEW_ARGS) : {}}]
-set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$skew_args \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets {*}$slew_args {*}$skew_args \
   -clk_nets [lmap net $roots { $net getName }]]

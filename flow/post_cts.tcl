@@ -2,6 +2,7 @@
 # The tree now holds the SRAMs' lead, so their clock pins are timed through it again.
 unset_clock_latency [get_pins {*.u_macro/A_CLK *.u_macro/A_BIST_CLK}]
 unset_clock_latency [get_pins $::gate_clock_pins]
+unset_dont_use $::env(CTS_DONT_USE)
 
 # TEST CLOCK MUXES
 # In shift mode the sample and SPI registers take clk through their test clock mux, which the core
