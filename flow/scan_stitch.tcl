@@ -4,7 +4,8 @@
 # clock tree stay together and are walked in serpentine strips: trees behind an inverted clock
 # first, then the others by their mean height from south to north, each sample or SPI tree followed
 # by a stretch of the core tree. A lockup latch on the launching clock sits wherever a chain moves to
-# another clock tree, and no chain ends or changes tree on a synchronizer's first stage.
+# another clock tree. Every synchronizer's first stage is followed on its chain by its own second
+# stage, so that its Q feeds nothing else.
 set chain_count 6
 set strip_height 40.0
 set block [ord::get_db_block]
@@ -90,30 +91,52 @@ foreach flop $flops {
   dict set tree_of [$inst getName] "$source/$inverted"
 }
 
-# A first synchronizer stage reads a flop of another clock tree, or a pad, straight on its D pin.
-proc first_stage {inst tree_of} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { continue }
-    set driver [$iterm getInst]
-    if {[$driver isPad]} { return 1 }
-    set name [$driver getName]
-    if {[dict exists $tree_of $name] && [dict get $tree_of $name] ne [dict get $tree_of [$inst getName]]} {
-      return 1
+# SYNCHRONIZER PAIRS
+# The first stages are found by the synchronizer wrappers' register name, and each second stage as
+# the flop that its Q drives. A pair goes on a chain as one step.
+set second_of {}
+set seconds {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {![string match {*_sync.meta*} [$inst getName]]} { continue }
+  set found ""
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [$iterm getInst]
     }
   }
-  return 0
+  if {[llength $found] != 1} {
+    utl::error FLW 977 "first synchronizer stage [$inst getName] drives [llength $found] flops, not its second stage alone"
+  }
+  set second [lindex $found 0]
+  if {[dict get $tree_of [$second getName]] ne [dict get $tree_of [$inst getName]]} {
+    utl::error FLW 978 "synchronizer stages [$inst getName] and [$second getName] sit on different clock trees"
+  }
+  dict set second_of [$inst getName] $second
+  dict set seconds [$second getName] 1
 }
+set flops [lmap flop $flops { expr {[dict exists $seconds [[lindex $flop 0] getName]] ? [continue] : $flop} }]
+utl::info FLW 979 "[dict size $second_of] synchronizer pairs kept together on the chains"
 
 # CHAINS
+# Stripes are cut by flop count, a synchronizer pair counting twice.
 set by_x [lsort -real -index 1 $flops]
+set stripes {}
+set stripe {}
+set counted 0
+foreach flop $by_x {
+  lappend stripe $flop
+  incr counted [expr {[dict exists $second_of [[lindex $flop 0] getName]] ? 2 : 1}]
+  if {$counted >= ([llength $stripes] + 1) * $flop_count / $chain_count && [llength $stripes] < $chain_count - 1} {
+    lappend stripes $stripe
+    set stripe {}
+  }
+}
+lappend stripes $stripe
 set lockups 0
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
-  set first [expr {$k * $flop_count / $chain_count}]
-  set last [expr {($k + 1) * $flop_count / $chain_count - 1}]
-  set stripe [lrange $by_x $first $last]
+  set stripe [lindex $stripes $k]
 
   # Trees in chain order.
   set groups {}
@@ -162,26 +185,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
     foreach tree $others { lappend order {*}[dict get $walks $tree] }
   }
 
-  # Where the chain ends or moves to another tree, the last flop of a tree must not be a first
-  # synchronizer stage, since its Q would then also feed a lockup latch or a pad. Such a flop changes
-  # place with the nearest earlier flop of its tree that is no first stage.
-  for {set i 0} {$i < [llength $order]} {incr i} {
-    set tree [lindex $order $i 3]
-    if {$i < [llength $order] - 1 && [lindex $order [expr {$i + 1}] 3] eq $tree} { continue }
-    if {![first_stage [lindex $order $i 0] $tree_of]} { continue }
-    set moved 0
-    for {set j [expr {$i - 1}]} {$j >= 0 && [lindex $order $j 3] eq $tree} {incr j -1} {
-      if {![first_stage [lindex $order $j 0] $tree_of]} {
-        set keep [lindex $order $j]
-        set order [linsert [lreplace $order $j $j] $i $keep]
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} {
-      utl::error FLW 975 "chain $k leaves a stretch of [lindex [split $tree /] 0] on a first synchronizer stage"
+  # Each first synchronizer stage takes its second stage right behind it.
+  set paired {}
+  foreach step $order {
+    lappend paired $step
+    set name [[lindex $step 0] getName]
+    if {[dict exists $second_of $name]} {
+      lappend paired [list [dict get $second_of $name] {*}[lrange $step 1 end]]
     }
   }
+  set order $paired
 
   # Stitching.
   set previous_net [lindex $scan_in_nets $k]
