@@ -116,7 +116,8 @@ $(RESULTS)/4_cts.def: $(RESULTS)/3_place.def
 
 # ROUTING
 # Global routing is judged on its congestion report before the detailed route is started. The
-# overflow of record is that of the report written after the last incremental route of the stage.
+# overflow of record is that of the report that the stage hook writes after its last incremental
+# route.
 grt: $(RESULTS)/5_1_grt.def
 
 $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def
@@ -127,7 +128,7 @@ $(RESULTS)/5_1_grt.def: $(RESULTS)/4_cts.def
 	  $(PICTURES) -gui -no_splash flow/congestion_image.tcl > $(FLOW_BUILD)/logs/5_1_grt_congestion.log 2>&1
 	cat $(FLOW_BUILD)/reports/5_1_grt_summary.rpt
 	set -o pipefail; python3 $(LAUDERDALE_ROOT)/scripts/grt_overflow.py \
-	  $(FLOW_BUILD)/reports/congestion_post_recover_power.rpt | tee $(FLOW_BUILD)/reports/5_1_grt_overflow.rpt
+	  $(FLOW_BUILD)/reports/5_1_grt_congestion.rpt | tee $(FLOW_BUILD)/reports/5_1_grt_overflow.rpt
 
 route: $(RESULTS)/5_route.def
 
