@@ -527,6 +527,13 @@ Resets
      - the SPI frame shifter
      - 200 ns
 
+``rst_n`` asserts the reset of every clock domain at once, without waiting for a clock edge. The
+sample front end takes no word while ``rst_n`` is low, and a chip reset clears the phase bits and
+``SMP_DROPS`` also while ``smp_clk`` is stopped. The first frames after ``rst_n`` then read
+``SMP_DROPS`` as 0 and raise no sample-drop event, even if ``smp_clk`` has not run since it fell.
+When ``smp_clk`` starts again after such a reset, its first two rising edges count as the first
+two after ``rst_n`` (section Sample port).
+
 The SPI frame logic is reset asynchronously by ``rst_n`` low or ``spi_cs_n`` high. After ``rst_n`` it stays
 in reset until ``spi_cs_n`` has been high, so a frame that began during the chip reset is ignored up
 to its end. In test mode the soft resets and the self-test hold are blocked, and the reset

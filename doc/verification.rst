@@ -65,6 +65,11 @@ tag and data on the sample port in every cycle in which ``smp_valid`` is low.
        followed by the exact ``PRIOR_LATENCY`` of its spreading factor
    * - ``test=interleave``
      - two SF7 packets on channels 0 and 1 whose I words both go out ahead of their Q words
+   * - ``test=reset_stopped``
+     - an I word on the first ``smp_clk`` edge after ``rst_n`` falls, then ``rst_n`` with
+       ``smp_clk`` stopped and ``SMP_DROPS`` and ``IRQ_STATUS`` read before it restarts, each
+       reset followed by a packet. ``make mutant-compare`` runs it, and the mutation check does
+       not (section Mutation check)
 
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
@@ -147,11 +152,11 @@ Mutation check
 --------------
 
 On the release 1.1 RTL, with the extra bench, the check catches 25 of 30 mutants over all modules
-(the bar is 26) and 16 of 20 in control logic (the bar is 14) in the sign-off run of run 026. The
-prover set one survivor aside as equivalent, once the demapper's running maxima and the block
-decoder's symbol rows became registers of their own, so that no array is written on several
-clocks. The survivors and the mutant comparison of them are described below. The miss is listed
-in signoff/pending.
+(the bar is 26) and 14 of 20 in control logic (the bar is 14) in both mutants-only runs of run 029.
+Run 026 gave 25 of 30 and 16 of 20 with the same draw. The prover set one survivor of each draw
+aside as equivalent, once the demapper's running maxima and the block decoder's symbol rows became
+registers of their own, so that no array is written on several clocks. The miss is listed in
+signoff/pending.
 
 The mutation check of the release 1.0.1 RTL, run with the collision case added to ``test=iterate``
 (sign-off's design, bench and mutants checks only), caught 27 of 30 mutants over all modules and
@@ -170,38 +175,66 @@ moves one bit-0 likelihood of pass 2 from 0 to -3, and the packet that passes it
 fails after four passes instead. The run compares the record word for word with the model's and
 checks the pass and CRC counters. The case adds about 0.2 s to the run.
 
-No test at the pins can tell the remaining survivors from the design:
+The five survivors of the release 1.1 draw over all modules:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no pin-level test sees it
-   * - sample-domain power-on reset synchronizer, second stage without reset
-     - the sample domain enters reset at the first ``smp_clk`` edge after ``rst_n`` falls instead
-       of at once, while the core and the FIFO write side are already in reset, and the release
-       is unchanged
-   * - prior write address bit 8
-     - never reached: the highest prior word of a 96-symbol packet is 170
-   * - test clock mux input inverted
-     - in test mode only, the sample domain samples on the falling ``clk`` edge. After ``rst_n``
-       in test mode every register holds its reset value, so every channel is disabled and
-       ``irq`` is masked, and the SPI frame logic, which only ``rst_n`` resets in test mode, takes a
-       single frame. No word taken at the sample port can reach an output before the next
-       ``rst_n``
-   * - prefetch start repeated within a block's first symbol
-     - it re-reads the same prior words, long before the block needs them
-   * - transform read enable without reset
-     - it clears at the first clock and enables only an unused read
-   * - transform channel order inverted
-     - the specification leaves the order of waiting windows free
-   * - drain wait between passes shortened
-     - the pipeline holds no word then, so no window changes
-   * - waiting summary overwritten
-     - only a lost-window summary could overwrite it, and those wait until their channel's
-       transform ends
-   * - timeout in IDLE
-     - a disabled channel's expired timer changes no state and no count
+     - Change
+     - Why the check does not catch it
+   * - 13
+     - ``u_oscillator.conjugate`` is never reset
+     - the flag only picks the sign of the sine, which the same reset holds at 0, and flag and
+       sine load together at the first gated edge after the reset, so ``w_im`` is equal in every
+       cycle
+   * - 23
+     - ``SCE`` of ``u_demapper.u_ext_gate`` stuck at 0
+     - it acts only while ``scan_en`` is high, in a scan shift, and the extrinsic register behind
+       the gate is loaded at its enable one cycle before each read. A shift during a decode clocks
+       every gated register, so the interface note gives no result that a test could expect
+   * - 25
+     - ``u_smp_por_sync.stage`` is never reset
+     - ``test=reset_stopped`` catches it on the RTL, but the check's own simulation does what the
+       mutant does (below)
+   * - 26
+     - bit 8 of the prior write address stuck at 0
+     - no packet writes a prior word above 170. A packet has at most 96 symbols and at least 5 a
+       block, so at most 19 blocks, and block b writes words SF b to SF b + SF - 1, at most
+       9 x 19 - 1 = 170 at SF9
+   * - 27
+     - pin A1 of ``u_smp_clock_mux`` inverted
+     - in test mode only, the sample domain runs on the falling ``clk`` edge. After ``rst_n`` in
+       test mode every channel is disabled and ``irq`` is masked, and the SPI frame logic, which
+       only ``rst_n`` resets in test mode, takes a single frame. No word taken at the sample port
+       can reach an output before the next ``rst_n``
+
+The control draw's survivors are 91 (``group == 0`` stuck at 1 in ``block_start`` of the decode
+sequencer), 92 (the transform's ``op_en`` never reset), 94 (bit 3 of the transform's
+``wait_count`` increment inverted), 102 (``!win_valid`` stuck at 1 in ``summary_load``), 109
+(``executing`` inverted in the register file's ``ack_toggle``) and 110 (``link_valid`` of the
+bin-store manager stuck at 0). Only 92 is in the mutant comparison, and the others were not
+analysed for run 029. At 14 of 20 the control bar is met without margin.
+
+Mutant 25 delays the sample domain's reset from the fall of ``rst_n`` to the next ``smp_clk``
+edge. With ``smp_clk`` running, that edge clears in the same time step every register that the
+delay left set, so nothing persists. ``test=reset_stopped`` in the extra bench therefore stops
+``smp_clk`` before ``rst_n`` falls and reads ``SMP_DROPS`` and ``IRQ_STATUS`` before it restarts
+the clock, as the interface note, section Resets, allows. Before that it offers an I word on the
+first ``smp_clk`` edge after ``rst_n`` falls, and each reset is followed by a packet on the same
+channel. On the RTL the run passes, and on the mutant's copy it fails::
+
+  SMP_DROPS after rst_n with smp_clk stopped: register 06 reads 4, expected 0
+  IRQ_STATUS after rst_n with smp_clk stopped: register 03 reads 8, expected 0
+
+The mutation check cannot use the run. It simulates in Verilator the netlist that Yosys writes
+with a select bit for each mutant, and there the stage's reset is ``rst_n`` ORed with its select
+bit. Verilator misses the falling edge of that derived net when no ``smp_clk`` edge comes with it.
+With no mutant on (``+signoff_mutant=150``) ``meta`` clears as ``rst_n`` falls and ``stage`` stays
+1 until the next ``smp_clk`` edge, which is what mutant 25 does, and the run fails on the design
+with the two errors above. The check would then fail as a whole, so the run is not in the extra
+bench's list, and ``make mutant-compare`` runs it on the RTL and on the mutant's copy instead. The
+same RTL run passes in Verilator, and in the simulator of ``make mutant-compare``.
 
 Before the reset synchronizers' bypass was placed on a kit multiplexer, the draw held a mutant that
 tied the bypass select of the FIFO read side's synchronizer low, so that in test mode the read side
@@ -218,17 +251,30 @@ of the RTL that carries one mutant. The mutants are written as text edits to a c
 Each seed runs 24 test-mode sessions with both functional clocks running, each with a ``rst_n``
 pulse and one SPI frame clocked by ``clk`` (writes of ``IRQ_ENABLE``, ``CH_CONFIG`` and
 ``CONTROL``, reads of ``SMP_DROPS``, ``IRQ_STATUS`` and ``ID``). Sample words change between the
-rising and the falling ``clk`` edge, and every fourth session runs a self-test. Then 8 func-mode
-sessions follow, with ``rst_n`` across sample traffic, a sample reset and ``SMP_DROPS`` reads. The
-run also records a few signals at the mutants' sites, and a mutant that changed none of them in
-any seed fails the target as not reached. A control copy with the SPI test clock mux's ``clk``
-input inverted must differ at the pins in every seed.
+rising and the falling ``clk`` edge, and every fourth session runs a self-test. In every second
+session ``scan_en`` is then high for 20 to 80 ``clk`` cycles, with ``smp_valid`` held low, so that
+every clock gate passes the clock while the loads are idle. Then 8 func-mode sessions follow, with
+``rst_n`` across sample traffic, a sample reset and ``SMP_DROPS`` reads. Two packet sessions end
+the seed, each with an SF7 packet of 1 to 4 bytes at rate 4/5 or 4/6 on a random channel. In the
+first the packet is decoded and its record read, word by word. In the second ``rst_n`` falls 0 to
+60 ``clk`` cycles after the oscillator's conjugate flag rises, while the transform dechirps a
+downchirp window. The flag is read only to time that reset, and up to it every copy has the same
+flag.
 
-The mutation check of the release 1.1 RTL catches 25 of 30 mutants over all modules. The edit
-file holds its five survivors, the control draw's surviving transform read enable, and the
-control. With six seeds (``MUTANT_THREADS=6``, 188 s in all) no output change of any mutant
-differed from the RTL's, and the control differed in 240 to 304 output changes a seed. The target
-still ends ``MUTANT COMPARE FAIL: 3 errors``, because three of the mutants were never reached.
+The run also records the signals at the mutants' sites: the sample domain's power-on reset, the
+sample port registers, the transform's ``op_en``, the SPI command, the oscillator's conjugate flag,
+the demapper's extrinsic clock and the prior port's writes. A mutant is reached when its site
+differs from the RTL's in some seed. The prior write address can never differ, so mutant 26 is
+reached when its copy writes a prior word (``reach = "changes"``). A mutant that no seed reached
+fails the target. A control copy with the SPI test clock mux's ``clk`` input inverted must differ
+at the pins in every seed. An edit may also name a run of the extra bench (``bench_run``), which
+must end ``BENCH PASS`` on the RTL and ``BENCH FAIL`` on the mutant's copy.
+
+The edit file holds the five survivors over all modules, the control draw's surviving transform
+read enable, and the control. With six seeds (``MUTANT_THREADS=4``, 5 min 9 s and 4 min 43 s in
+two runs with equal figures) no output change of any mutant differed from the RTL's, and the
+control differed in 224 to 272 of 1,086 to 1,104 output changes a seed. ``test=reset_stopped``
+passed on the RTL and failed on mutant 25's copy. The target ends ``MUTANT COMPARE PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -240,50 +286,32 @@ still ends ``MUTANT COMPARE FAIL: 3 errors``, because three of the mutants were 
    * - 13, oscillator ``conjugate`` without reset
      - ``osc_conjugate``
      - 0 in every seed
-     - no
+     - 2 site changes a seed, the flag clearing at the reset in the downchirp window or at the
+       next gated edge
    * - 23, ``SCE`` of ``u_demapper.u_ext_gate`` held at 0
      - ``ext_gate_scan``
      - 0 in every seed
-     - no
+     - 1,094 to 1,350 extrinsic clock edges a seed
    * - 25, second stage of ``u_smp_por_sync`` without reset
      - ``smp_por_stage``
      - 0 in every seed
-     - 14 site changes a seed
+     - 20 site changes a seed; ``test=reset_stopped`` fails on the copy
    * - 26, prior write address bit 8 held at 0
      - ``prior_addr_bit8``
      - 0 in every seed
-     - no
+     - 7 or 14 prior words written a seed, the highest word 13
    * - 27, pin A1 of the sample clock mux inverted
      - ``smp_clock_mux``
      - 0 in every seed
-     - 76,702 to 77,900 site changes a seed
+     - 76,497 to 78,657 site changes a seed
    * - 92 (control draw), transform ``op_en`` without reset
      - ``fft_op_en``
      - 0 in every seed
-     - 6 to 12 site changes a seed
+     - 8 to 12 site changes a seed
 
-Mutants 25, 27 and 92 behave as in run 018. The power-on reset reached the sample domain one
-``smp_clk`` edge late in 7 resets a seed, the sample port took its words on the falling ``clk``
-edge in test mode, and some resets met a transform read enable that the mutant cleared one ``clk``
-edge late. Only these three can be listed as harmless on this evidence.
-
-The other three show nothing, because the sessions never exercise their sites:
-
-- Mutant 23 changes the gate only while ``scan_en`` is high. The testbench holds ``scan_en`` at 0
-  throughout, so no session shifts scan and the test-mode sessions run on the functional path of
-  every clock gate.
-- Mutant 26 needs a prior write, and the random sample words never lock a channel, so no packet is
-  decoded. In seeds 1 and 2, probed by hand, the decoder wrote no prior word. The highest prior
-  word of a 96-symbol packet is 170, so bit 8 is never set by a valid packet either.
-- Mutant 13 differs only when a reset finds ``conjugate`` set, which needs the oscillator in down
-  mode, and only until the next gated clock edge. In seeds 1 and 2 the oscillator never ran in down
-  mode, and the mutant's flag was unknown only until the first gated clock edge of the power-up
-  reset.
-
-Each of these three records ``op_en`` as its site, since the site record holds no signal of the
-oscillator, the prior port or the clock gates. The comparison covers the RTL only, starts every
-run from an unknown state and never stops ``smp_clk`` through ``rst_n``, which the specification
-does not allow.
+The comparison covers the RTL only and starts every run from an unknown state. Its sessions never
+stop ``smp_clk`` through ``rst_n``, which only ``test=reset_stopped`` does, and never decode a
+packet longer than 4 bytes.
 
 Gate-level runs
 ---------------
@@ -407,6 +435,13 @@ the read-back of the hand-off views.
        edit changes nothing
      - ``occurs 0 times in clock_reset.sv, not exactly once``, ``occurs 2 times ...`` and
        ``SAME (the control must differ)``, each ending ``MUTANT COMPARE FAIL`` (run 018)
+   * - mutant comparison, reach rule and extra bench runs (``make mutant-compare``)
+     - one edit file with mutant 25 naming ``test=interleave`` as its bench run, mutant 26
+       without ``reach = "changes"``, and a control whose edit changes nothing, for seed 1
+     - ``smp_por_stage: test=interleave passes on the mutant, which it must catch``,
+       ``prior_addr_bit8: no seed changed prior_write, so no run reached the mutant`` and
+       ``the control gave the same output changes``, ending ``MUTANT COMPARE FAIL: 4 errors``
+       (run 029)
    * - SRAM strap vias (``make strap-vias``)
      - the final DEF of release 1.0, and a DEF with the 8 by 6 Via4 arrays deleted
      - ``FAIL 384 faults on 2256 supply pin shapes`` and a fault on all 2,256 shapes, exit 1; a

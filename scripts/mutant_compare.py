@@ -9,7 +9,8 @@ import tomllib
 
 REFERENCE = "reference"
 PINS = [f"scan_out[{bit}]" for bit in range(5, -1, -1)] + ["spi_miso", "irq", "bist_done", "bist_fail"]
-SITES = ["smp_por_n", "sample_port", "op_en", "spi_command"]
+SITES = ["smp_por_n", "sample_port", "op_en", "spi_command", "conjugate", "ext_clock", "prior_write"]
+REACH = ["differs", "changes"]
 
 
 class CompareError(Exception):
@@ -31,6 +32,10 @@ def load_mutants(path):
             raise CompareError(f"{path}: mutant {mutant['name']} has no edits")
         if mutant.get("site") not in SITES:
             raise CompareError(f"{path}: the site of mutant {mutant['name']} must be one of {', '.join(SITES)}")
+        if mutant.get("reach", "differs") not in REACH:
+            raise CompareError(f"{path}: the reach of mutant {mutant['name']} must be one of {', '.join(REACH)}")
+        if not re.fullmatch(r"[a-z0-9_]*", mutant.get("bench_run", "")):
+            raise CompareError(f"{path}: the bench run of mutant {mutant['name']} must be a plain run name")
     return mutants
 
 
@@ -71,6 +76,16 @@ def make_copies(arguments):
         count = len(mutant["edit"])
         print(f"{mutant['name']}: {count} edit{'s' if count != 1 else ''} in {', '.join(files)} ({mutant['title']})")
     print(f"copies of {len(sources)} RTL files in {build}")
+
+    # Extra bench runs, each on the reference copy and on the copies that it must catch
+    lines = []
+    for mutant in mutants:
+        run = mutant.get("bench_run")
+        if run:
+            for name in (REFERENCE, mutant["name"]):
+                if f"{name} {run}" not in lines:
+                    lines.append(f"{name} {run}")
+    (build / "bench_runs.txt").write_text("".join(f"{line}\n" for line in lines))
 
 
 # RECORDS
@@ -115,10 +130,49 @@ def check_run(folder, seed):
     return pins, marks, sites
 
 
+def bench_verdict(folder, run):
+    """PASS or FAIL from the last BENCH line of an extra bench run, or an error when the run did not
+    finish."""
+    log = folder / f"bench_{run}.log"
+    status = folder / f"bench_{run}.status"
+    if not status.is_file() or status.read_text().strip() != "0":
+        detail = status.read_text().strip() if status.is_file() else "missing"
+        raise CompareError(f"{folder.name} test={run}: simulator exit status {detail} (see {log})")
+    verdicts = re.findall(r"^BENCH (PASS|FAIL)\b", log.read_text(), re.M) if log.is_file() else []
+    if not verdicts:
+        raise CompareError(f"{folder.name} test={run}: no BENCH PASS or BENCH FAIL line in {log}")
+    return verdicts[-1]
+
+
+def count_activity(changes, site):
+    """Changes of one site after the record's first line, which only gives the starting values."""
+    times = [change[0] for change in changes]
+    start = min(times) if times else 0
+    return sum(1 for change in changes if change[1] == site and change[0] > start)
+
+
 def count_differences(reference, mutant):
     only_reference = collections.Counter(reference) - collections.Counter(mutant)
     only_mutant = collections.Counter(mutant) - collections.Counter(reference)
     return sum(only_reference.values()) + sum(only_mutant.values())
+
+
+def highest_prior_write(build, seeds):
+    """The highest prior address written in the reference runs, from the site column that holds
+    the write enable in bit 9 and the address below it, or None without a write."""
+    highest = None
+    for seed in seeds:
+        path = build / REFERENCE / f"seed{seed}.site"
+        if not path.is_file():
+            continue
+        changes, _ = read_changes(path, SITES, False)
+        for _, site, value in changes:
+            if site != "prior_write" or not re.fullmatch(r"[0-9a-fA-F]+", value):
+                continue
+            word = int(value, 16)
+            if word & 0x200:
+                highest = max(highest or 0, word & 0x1FF)
+    return highest
 
 
 def first_difference(reference, mutant):
@@ -139,7 +193,9 @@ def describe(change):
 
 # COMPARISON
 # A mutant passes when no output change differs in any seed and its site differs in at least one,
-# since a mutant that no run reached says nothing. The control must differ at the pins in every seed.
+# since a mutant that no run reached says nothing. A mutant whose site can never differ, such as an
+# address bit that no access sets, is reached instead when its site changes in its own run
+# (reach = "changes"). The control must differ at the pins in every seed.
 def compare(arguments):
     mutants = load_mutants(arguments.edits)
     build = pathlib.Path(arguments.build)
@@ -169,8 +225,11 @@ def compare(arguments):
                                 f"so the stimulus did not match")
             differences = count_differences(reference, changes)
             site = mutant["site"]
-            site_differences = count_differences([change for change in reference_sites if change[1] == site],
-                                                 [change for change in sites if change[1] == site])
+            if mutant.get("reach", "differs") == "changes":
+                site_differences = count_activity(sites, site)
+            else:
+                site_differences = count_differences([change for change in reference_sites if change[1] == site],
+                                                     [change for change in sites if change[1] == site])
             if site_differences:
                 reached[name] += 1
             if control:
@@ -181,6 +240,8 @@ def compare(arguments):
                 left, right = first_difference(reference, changes)
                 verdict = f"DIFFERS, first: {describe(left)} against {describe(right)}"
                 failures.append(f"{name} seed {seed}: {differences} output changes differ")
+            elif mutant.get("reach", "differs") == "changes":
+                verdict = "same" if site_differences else f"same, {site} never changed"
             else:
                 verdict = "same" if site_differences else f"same, {site} never differed"
             rows.append((name, seed, len(reference), len(changes), differences, site_differences, verdict))
@@ -190,10 +251,31 @@ def compare(arguments):
         print(f"{name:<16} {seed:>4} {reference_count:>8} {mutant_count:>8} {differences:>7} "
               f"{site_differences:>7}  {verdict}")
 
+    # Extra bench runs: the design must pass and the mutant must fail.
+    for mutant in mutants:
+        run = mutant.get("bench_run")
+        if not run:
+            continue
+        try:
+            reference_verdict = bench_verdict(build / REFERENCE, run)
+            mutant_verdict = bench_verdict(build / mutant["name"], run)
+        except CompareError as error:
+            failures.append(str(error))
+            continue
+        print(f"{mutant['name']}: test={run} gives BENCH {reference_verdict} on the RTL and BENCH {mutant_verdict} "
+              f"on the mutant")
+        if reference_verdict != "PASS":
+            failures.append(f"test={run} fails on the RTL")
+        if mutant_verdict != "FAIL":
+            failures.append(f"{mutant['name']}: test={run} passes on the mutant, which it must catch")
+
     if rows:
         for mutant in mutants:
             if reached[mutant["name"]] == 0 and mutant["name"] not in incomplete:
                 failures.append(f"{mutant['name']}: no seed changed {mutant['site']}, so no run reached the mutant")
+        highest = highest_prior_write(build, arguments.seeds)
+        if highest is not None:
+            print(f"highest prior word written in the reference runs: {highest}")
 
     if failures:
         for failure in failures:
@@ -201,8 +283,10 @@ def compare(arguments):
         print(f"MUTANT COMPARE FAIL: {len(failures)} error{'s' if len(failures) != 1 else ''}")
         return 1
     survivors = sum(1 for mutant in mutants if not mutant.get("control", False))
+    caught = sum(1 for mutant in mutants if mutant.get("bench_run"))
     print(f"MUTANT COMPARE PASS: {survivors} mutants gave the design's output changes for "
-          f"{len(arguments.seeds)} seeds, and the control differed for every seed")
+          f"{len(arguments.seeds)} seeds, the control differed for every seed, and {caught} "
+          f"extra bench run{'s' if caught != 1 else ''} passed on the RTL and failed on {'their' if caught != 1 else 'its'} mutant")
     return 0
 
 

@@ -19,9 +19,10 @@ package extra_runs_pkg;
 
     task run();
       case (test_name)
-        "latency":    test_latency();
-        "interleave": test_interleave();
-        default:      fail({"unknown test ", test_name});
+        "latency":       test_latency();
+        "interleave":    test_interleave();
+        "reset_stopped": test_reset_stopped();
+        default:         fail({"unknown test ", test_name});
       endcase
       finish_run();
     endtask
@@ -82,6 +83,85 @@ package extra_runs_pkg;
       receive_expected();
       counter_equals(REG_PACKETS, 2, "PACKETS after two interleaved packets");
       counter_equals(REG_SMP_DROPS, 0, "SMP_DROPS after two interleaved packets");
+    endtask
+
+    // RUN: CHIP RESET WITH SMP_CLK STOPPED
+    // rst_n falls with a word on the port, and later while smp_clk is stopped. Each time the
+    // sample front end must be reset at once, so that the word is ignored and SMP_DROPS reads 0
+    // before smp_clk runs again. make mutant-compare runs it, and the mutation check does not: the
+    // check's netlist simulation clears the sample domain's power-on reset synchronizer only at the
+    // next smp_clk edge, so there the run fails with no mutant on.
+    bit reset_at_word = 1'b0;  // rst_n falls as the next word goes out
+
+    function void stream_step();
+      super.stream_step();
+      if (reset_at_word && vif.smp_valid === 1'b1) begin
+        vif.rst_n = 1'b0;
+        reset_at_word = 1'b0;
+      end
+    endfunction
+
+    // Samples on channel 1 during a sample reset, each dropped and counted as two words
+    task drop_samples(input int samples);
+      reg_write(REG_CONTROL, SMP_RESET);
+      for (int index = 0; index < samples; index++) begin
+        push_word(1, 12'(random_word()), 2);
+        push_word(1, 12'(random_word()), 2);
+      end
+      wait_stream_empty();
+      reg_write(REG_CONTROL, 16'h0000);
+      counter_equals(REG_SMP_DROPS, 2 * samples, "SMP_DROPS after samples in a sample reset");
+    endtask
+
+    // The host's view of the port after a reset that it applied itself
+    task forget_stream();
+      stream_q.delete();
+      for (int chan = 0; chan < 4; chan++) begin
+        pending[chan].delete();
+        expected[chan].delete();
+        half_sample[chan] = 1'b0;
+        planned[chan] = sent_samples[chan];
+        restart_grid(chan);
+      end
+    endtask
+
+    task cleared_by_reset(input string what);
+      counter_equals(REG_SMP_DROPS, 0, {"SMP_DROPS after ", what});
+      counter_equals(REG_IRQ_STATUS, 0, {"IRQ_STATUS after ", what});
+      configure_channel(0, 7, 1, 4);
+      reg_write(REG_IRQ_ENABLE, IRQ_RECORD);
+      check_packet(0, {"packet after ", what});
+      counter_equals(REG_SMP_DROPS, 0, {"SMP_DROPS after a packet that followed ", what});
+    endtask
+
+    task test_reset_stopped();
+      chip_reset();
+      drop_samples(3);
+
+      // An I word of channel 0 on the first smp_clk edge after rst_n falls
+      reset_at_word = 1'b1;
+      push_word(0, 12'h5A5, 1);
+      while (reset_at_word) #(2.0 * SMP_HALF_NS);
+      forget_stream();
+      #1000.0;
+      vif.rst_n = 1'b1;
+      #(8.0 * SMP_HALF_NS);
+      cleared_by_reset("a word on the first smp_clk edge of rst_n");
+
+      // rst_n with smp_clk stopped from before it falls until after the reads
+      drop_samples(2);
+      vif.smp_clk_run = 1'b0;
+      #200.0;
+      vif.rst_n = 1'b0;
+      #1000.0;
+      vif.rst_n = 1'b1;
+      #200.0;
+      counter_equals(REG_SMP_DROPS, 0, "SMP_DROPS after rst_n with smp_clk stopped");
+      counter_equals(REG_IRQ_STATUS, 0, "IRQ_STATUS after rst_n with smp_clk stopped");
+      vif.smp_clk_run = 1'b1;
+      #(8.0 * SMP_HALF_NS);
+      forget_stream();
+      cleared_by_reset("rst_n with smp_clk stopped");
     endtask
 
     task counter_equals(input logic [6:0] address, input int expected_value, input string what);
