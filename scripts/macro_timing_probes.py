@@ -69,7 +69,7 @@ def main():
             lines.append(f"assign {signal}[{index}] = dut.{escaped(macro)}.{pin};")
 
     # COUNTER FLOPS
-    # gatesyn keeps every RTL register under its own name with a cell suffix ($_DFFE_PN0P_ and
+    # Synthesis keeps every RTL register under its own name with a cell suffix ($_DFFE_PN0P_ and
     # the like), so each bit is found by the name up to the '$'.
     for signal, register, index_pattern, width in COUNTERS:
         pattern = re.compile(rf"^{re.escape(CONTROL)}\.{register}{index_pattern}\$\w+$")
