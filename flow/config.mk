@@ -34,7 +34,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
-export MACRO_BAND_SHARES = 1 1.1 1
+export MACRO_BAND_SHARES = 1 1.15 1
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export CORE_STRAP_PITCH = 134.4
@@ -43,6 +43,9 @@ export DONT_BUFFER_PORTS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Repair keeps every net 15% under its capacitance limit. The SRAM outputs allow 64 fF, and in run
+# 030 a prior memory read bit, placed by the estimate at its limit, routed to 69.9 fF.
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 

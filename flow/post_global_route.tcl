@@ -13,3 +13,17 @@ report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_D
 report_checks -path_delay max -group_path_count 3 >> $::env(REPORTS_DIR)/5_1_grt_timing.setup
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_1_grt_timing.hold
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORTS_DIR)/5_1_grt_timing.hold
+
+# CONGESTION OF RECORD
+# The router writes a congestion report only where some gcell edge is over capacity. The stage's
+# routes are closed here by one more incremental route with its report named, and a route that
+# leaves no report is recorded as a report without markers.
+set congestion $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+file delete -force $congestion
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion
+if {![file exists $congestion]} {
+  set report [open $congestion w]
+  puts $report "# no gcell edge over capacity after the stage's last incremental route"
+  close $report
+}

@@ -19,6 +19,8 @@ def main():
     except OSError as error:
         sys.exit(f"OVERFLOW ERROR: {error}")
 
+    # A report without markers holds only comment lines.
+    text = "\n".join(line for line in text.splitlines() if not line.startswith("#"))
     blocks = text.split("violation type:")[1:]
     if text.strip() and not blocks:
         sys.exit(f"OVERFLOW ERROR: no markers parsed in {args.report}")
