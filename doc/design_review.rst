@@ -146,3 +146,94 @@ Second review
        it showed not ready, refuses it if the datapath has gone into reset since, and
        reports a refusal in the next frame's status byte
      - ``test=spi``
+
+Release 1.1
+-----------
+
+The release 1.1 job reworked the RTL for area and power, gave the chip a new outline, and closed the
+layout on it. Its findings came from the run records, the sign-off reports and failing checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the clock roots listed, the tree builder left every register-bank gate unbuffered,
+       up to 504 registers on one gate output, and delayed the rest of the tree to match: 12 ns
+       of insertion delay and setup misses of 7.9 ns.
+     - high
+     - each gate's tree is built first, and the gate's clock pin gets a negative latency of that
+       tree's delay, which the main tree builds as skew
+     - run 025; the clock arrivals of every stage report (``make cts``, ``make final-clocks``)
+   * - 2
+     - The gated trees were built with inverters at their leaves, and the clock stage then
+       cloned each leaf inverter once per register: 5,324 single-register inverters, 7,222 tree
+       cells, 88 cells over the fanout limit of 8 (worst 46) and 15.16 mW in the clock network.
+     - high
+     - the trees take buffers only; sg13g2_buf_16 is kept out of them and the slew at the
+       registers is aimed at 0.14 ns
+     - run 027 (census by part and role, ``make clock-structure``); sign-off electrical and
+       power
+   * - 3
+     - The scan chain ran from the sample reset synchronizer's first stage into a lockup latch,
+       since the stitch found first stages only by a D pin fed from another clock tree or a pad,
+       and a reset synchronizer's first stage has a constant D.
+     - medium
+     - first stages are found by the synchronizer wrappers' register name, and each is followed
+       on its chain by its own second stage
+     - sign-off crossings; ``make final-scan-sim`` through all six chains
+   * - 4
+     - In shift mode the sample front end's gated registers clocked 1.27 ns after the mean of
+       the port registers, over the 1.2 ns allowed, through their gates' trees.
+     - medium
+     - the same fix as 2: shallower gated trees with the gates' latency built as skew
+     - sign-off clocks (port skew in shift)
+   * - 5
+     - A prior memory read bit was routed to 69.9 fF on an SRAM output that allows 64 fF, since
+       repair had buffered it at the limit on estimated wires.
+     - medium
+     - repair keeps every net 15% under its capacitance limit (``CAP_MARGIN``)
+     - sign-off electrical (capacitance in every mode and corner)
+   * - 6
+     - With the TopMetal1 straps 134.4 um apart, the Metal1 rails beside the spine's clock
+       buffers carried 100.7% of the 70% electromigration budget at 1.25 times the load.
+     - high
+     - fewer and smaller clock buffers (finding 2) lowered the local load; the worst rail now
+       carries 28% of the limit at 125 C
+     - ``make em-check`` (runs 030 and 031)
+   * - 7
+     - Every vertical gcell edge that overflowed in the floorplan trials lay under a TopMetal1
+       strap, whose via stacks take the tracks of every rail they cross; in band B west the
+       strap at 917 um left one track short on three edges.
+     - low
+     - straps at 134.4 um with two-cut stacks, band B 1.15 times the height of bands A and C;
+       the global route then ends with no edge over capacity
+     - runs 025 and 030 (``make grt``, congestion report after the stage's last incremental
+       route)
+   * - 8
+     - The bench took 4.0 times as long as release 1.0.1's, since the 287 gate latches run in
+       every pass of the simulator's active region.
+     - low
+     - none in the design; sign-off fixes the simulator's options
+     - run 028
+   * - 9
+     - Five mutants survived the release 1.1 RTL (25 of 30 against 26). Survivor 25, a sample
+       reset synchronizer stage without reset, shows only when ``rst_n`` is applied with
+       ``smp_clk`` stopped; the others change no output pin.
+     - medium
+     - ``test=reset_stopped`` catches 25 on the RTL; it stays out of the extra bench because
+       sign-off's simulation of the mutant netlist fails it with no mutant on (listed); the
+       interface note states what ``rst_n`` does with ``smp_clk`` stopped
+     - run 029, ``make mutant-compare``
+   * - 10
+     - The route stage's overflow check read a congestion report that the router writes only
+       when some edge is over capacity, so a route with no overflow stopped the flow.
+     - low
+     - the stage's hook writes the report of record after one more incremental route, with no
+       markers where the router writes none
+     - ``make grt`` (run 031)

@@ -587,10 +587,58 @@ the configuration registers of each channel. Gates of the core and sample domain
 their domain's reset is asserted, so that a register with a nonzero reset value takes it on the
 first clock of reset in simulators that see no reset edge at time zero.
 
-The clock tree hook builds each gate's own tree first and then sets a negative latency on the
-gate's clock pin equal to that tree's delay, which the main tree builds as skew, so gated and free
-registers clock together. The gates' setup and hold checks are timed in every mode like any
-register's.
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its root: the ``clk`` pad for clk_core and the outputs of the two
+test clock muxes for clk_smp and clk_spi. Every gate is placed by the placer among the registers of
+its bank, and its own tree is built first, from buffers only, with at most eight pins on any net,
+which is the kit's fanout limit for clocks too. A bank of eight registers or fewer hangs on the
+gate itself, and larger ones get one or two levels of leaf buffers (140 gates one level, 81 two,
+52 three or more in run 031). The gate's clock pin then gets a negative latency equal to the
+delay of its own tree, and the main tree builds that latency as skew, so that gated and free
+registers clock together. The SRAM clock pins get a latency of -0.8 ns in the same way, which
+clocks each macro ahead of its read registers (at least 0.216 ns at the fast corner in run 031).
+
+The main tree's build resizes the cells behind the gates too and takes them to the largest buffer
+it may use, so the largest, sg13g2_buf_16, is kept out of every tree, and the slew at the registers
+is aimed at 0.14 ns rather than the library's pace of 0.084 ns. Leaves then drive eight
+registers from sg13g2_buf_2 and sg13g2_buf_4, and sign-off reads a clock slew of 86 ps at the
+typical corner against its limit of 150 ps (run 030). The gated trees must not contain inverters: the
+flow's clock stage clones every inverter that drives registers before the main tree is built, one
+copy per register (run 027).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (run 031)
+     - Sinks
+     - Tree buffers, ungated and behind gates
+     - Insertion delay at slow, mean
+     - Skew at slow
+   * - clk_core
+     - 2,282 free and 5,650 gated registers, 260 gates, 12 SRAMs
+     - 622 and 1,223
+     - 2.42 ns
+     - 0.257 ns
+   * - clk_smp
+     - 65 free and 257 gated registers, 12 gates
+     - 47 and 61
+     - 2.11 ns
+     - 0.066 ns
+   * - clk_spi
+     - 41 free and 42 gated registers, 3 gates
+     - 17 and 10
+     - 1.40 ns
+     - 0.082 ns
+
+Skew on clk_core is wider than release 1.0.1's 0.114 ns. In run 030 the free registers alone
+spread by 0.177 ns, since the leaves are driven at the slower slew, and the latest registers were
+bin-store link rows of five to seven registers whose gates sit at the far ends of their branches.
+Setup and hold are met with it in every mode. The clock network draws 9.10 mW in the workload
+window (run 031) against 15.16 mW in run 026 (runs 027 and 030 give the split by part).
+
+The gates' setup and hold checks are timed in every mode like any register's.
 
 Timing at the ports
 -------------------
@@ -662,9 +710,9 @@ as DIE_AREA and CORE_AREA. Release 1.0.1 had a 2,898 um die for 0.96 mm2 of cell
 
 Six macro rows of 191.34 um stand south to north, each with one macro flush with the west core
 edge and one flush with the east edge. The central spine between them is 530 um wide. The three
-logic bands share what the rows leave of the height in the shares 1, 1.1 and 1, so band B, which
+logic bands share what the rows leave of the height in the shares 1, 1.15 and 1, so band B, which
 the four bin banks of R3 and R4 face and whose east end carries their read buses to the bin store,
-is 332.9 um tall and bands A and C are 302.7 um. R2 and R3, and R4 and R5, stand back to back 2 um
+is 342.6 um tall and bands A and C are 297.9 um. R2 and R3, and R4 and R5, stand back to back 2 um
 apart, because each macro's own Metal2 and NWell reach its edge and two abutting macros would break
 the kit's spacing rules (NWell 1.8 um).
 
@@ -675,7 +723,9 @@ of each gcell they cross. The TopMetal1 straps therefore stand 134.4 um apart, t
 1.0.1's pitch, which the drop budget allows (section Power grid). Channels between the macros and
 the core's west or east edge, a taller band C, and two bin banks moved to the west column were
 tried as well and routed worse, because they narrowed the spine or moved the crossing traffic to
-the other side. Run 025 gives the figures.
+the other side. Run 025 gives the figures. With the clock trees of run 027, band B at 1.1 shares
+still left one track short on three edges beside the VSS strap at 917 um, where the west bin banks'
+traffic crosses it; at 1.15 shares the global route ends with no edge over capacity (run 030).
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +796,7 @@ Metal5 straps of its own (below).
 .. figure:: images/power_grid.png
    :width: 600
 
-   The grid of the final layout of run 021 from Metal5 up: TopMetal1 straps upright, TopMetal2
+   The grid of the final layout of run 031 from Metal5 up: TopMetal1 straps upright, TopMetal2
    straps across, the SRAMs' Metal5 straps, the core ring and the pad straps, with the VDD pads in
    red and the VSS pads in green. The Metal1 rails are left out.
 

@@ -54,7 +54,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 # The SRAM lead is the latency, in ns at the slow corner, by which every SRAM clock pin is built
 # ahead of the registers.
 # The clock trees are built from buffers up to size 8, with the slew at the registers aimed at
-# CTS_MAX_SLEW (ns, slow corner), under the clock pin limit of 150 ps at the typical corner.
+# CTS_MAX_SLEW (ns), under sign-off's clock pin limit of 150 ps at the typical corner.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_DONT_USE = sg13g2_buf_16

@@ -25,3 +25,8 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 024,RTL 38de10b (33122 cells),release 1.1 RTL recovery in synthesis,,,,,,,,,clock gates on register banks and restructured arrays; bench passes at 64 cycles per symbol and a 23-cycle loop; target 42000 met
 025,RTL 4d62962 (33245 cells),floorplan trials through global route on the 2818 um outline,,,,,3,,,,channels and band shares tried; overflow lay under TopMetal1 straps; straps at 134.4 um gave 4 to 5 tracks and 2 with two-cut stacks
 026,RTL 38de10b (33122 cells),release 1.1 first full pass to GDS and whole sign-off,0.000,0.000,0.051,,3,0,989140,60.8,SIGNOFF FAIL on mutants (25 of 30) crossings (lockup after a synchronizer) clocks (shift port skew 1.27 ns) electrical (gated tree fanout) and record; power 36.99 mW; clock network 15.16 mW; em-check fails on Metal1 rails
+027,RTL 38de10b (33122 cells),clock tree census of run 026 and ten clock-stage trials,,,,,,,,,7222 tree cells of which 5324 cloned leaf inverters; gated trees from buffers without sg13g2_buf_16 and slew aimed at 0.14 ns: 1944 cells and 9.7 mW estimated
+028,RTL 38de10b (33122 cells),bench time of releases 1.0.1 and 1.1 back to back,,,,,,,,,243 s against 60 s (4.0 times); the gate latches run in every simulator pass; no setting helps
+029,RTL 38de10b (33122 cells),mutant tests and comparison,,,,,,,,,25 of 30 and 14 of 20; test=reset_stopped catches survivor 25 on the RTL but not in sign-off's mutant netlist; mutant-compare passes
+030,RTL 38de10b (33122 cells),full run with the new clock tree and whole sign-off,0.000,0.000,0.084,,3,0,873363,58.2,SIGNOFF FAIL on three pending rows left with nothing to hold and a 69.9 fF SRAM output; clock network 9.03 mW of 30.67 mW; em-check passes; overflow cleared by band B at 1.15 in a trial
+031,RTL 38de10b (33122 cells),release 1.1 closing run to GDS and whole sign-off with the record renewed,0.000,0.000,0.060,,0,0,884770,58.4,SIGNOFF OPEN on mutants (listed tool row) routing (top_layer) and electrical (spi_miso pad only); power 30.88 mW; clock network 9.10 mW; em-check passes; no global route overflow

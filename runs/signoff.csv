@@ -4,17 +4,17 @@ lauderdale,bench_demap_window_end_ns,3.7544e+07
 lauderdale,bench_demap_window_start_ns,3.7337e+07
 lauderdale,bench_pass_cycles_per_symbol,63.958
 lauderdale,bench_prior_latency_cycles,23
-lauderdale,cell_area_um2,1.05764e+06
-lauderdale,core_area_um2,4.72721e+06
+lauderdale,cell_area_um2,884770
+lauderdale,core_area_um2,4.3867e+06
 lauderdale,demap_pass_cycles_x_lanes,511.664
-lauderdale,die_area_um2,8.3984e+06
-lauderdale,excepted_endpoints,946
+lauderdale,die_area_um2,7.94112e+06
+lauderdale,excepted_endpoints,942
 lauderdale,exceptions,24
-lauderdale,hold_slack_ns,0.097676
+lauderdale,hold_slack_ns,0.060229
 lauderdale,max_delays_ns,309.78
 lauderdale,period_ns,8.695
-lauderdale,power_mw,62.7527
+lauderdale,power_mw,30.8835
 lauderdale,setup_slack_ns,0
-lauderdale,synth_cells,51910
-lauderdale,timed_endpoints,83855
-lauderdale,wire_length_um,4.10151e+06
+lauderdale,synth_cells,33046
+lauderdale,timed_endpoints,79728
+lauderdale,wire_length_um,3.22564e+06
