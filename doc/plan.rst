@@ -683,8 +683,11 @@ hold paths. After routing, the hold ECO works in rounds. Each round's DEF is ext
 input is timed on it in func, shift and bist at the slow and fast corners, and each input still
 under the margin gets a delay cell in the next round. The margin (0.12 ns) and the limit of three
 rounds stand in ``flow/eco.mk``, and the stage fails when an input is still under the margin after
-the last round. In run 021 the first round put a cell in front of 99 SRAM inputs and the second in
-front of one more, 100 cells in all, and the worst SRAM input ends at 0.122 ns at the fast corner.
+the last round. In run 031, 130 SRAM inputs were under the margin after routing, the worst at
+0.054 ns at the fast corner. The first round put a cell in front of each of them and left 8 under
+the margin, and the second put a cell in front of those 8, 138 cells in all. Every SRAM input then
+ends at 0.120 ns or more at the fast corner and 0.332 ns or more at the slow corner in every mode,
+with 3.042 ns of setup left at the SRAM inputs (``eco/rounds.rpt`` of the run).
 
 The margin also leaves room for the kit's own revision, 0.1.4, which reads hold worse.
 ``make revision-timing`` times the final layout in each mode at each corner under both
@@ -801,12 +804,26 @@ Metal5 straps of its own (below).
    red and the VSS pads in green. The Metal1 rails are left out.
 
 The workload's power is taken over the window in which the demapper iterates on a full store while
-the transform serves all four channels, which the workload run marks. Sign-off reads 36.99 mW there
-for release 1.1 (15.16 mW of it in the clock network) and a static drop of 0.52% on VDD (run 026),
-where release 1.0.1 read 63.43 mW and 0.26% with straps half as far apart (run 021), against the limit
-of 1.6% at the workload's own power, which is the 2% target at 1.25 times since a static drop is
-linear in the load. An estimate by hand before the first analysis gave about 1 mV across the mesh
-and 0.2 mV in the pad straps, the same order as the 3.1 mV read.
+the transform serves all four channels, which the workload run marks. Sign-off reads 30.88 mW there
+for release 1.1 (9.10 mW of it in the clock network) and a static drop of 0.28% on VDD (3.37 mV)
+and 0.27% on VSS (3.25 mV) in run 031, against the limit of 1.6% at the workload's own power, which
+is the 2% target at 1.25 times since a static drop is linear in the load. The first full pass of
+release 1.1 read 36.99 mW and 0.52% on VDD before the clock trees were rebuilt (run 026), and
+release 1.0.1 read 63.43 mW and 0.26% with straps half as far apart (run 021). An estimate by hand
+before the first analysis gave about 1 mV across the mesh and 0.2 mV in the pad straps, the same
+order as the 3.1 mV that release 1.0.1 read.
+
+The TopMetal1 pitch is set from both sides at once. On the current side, a 0.44 um Metal1 rail may
+carry about 0.18 mA at 70% of its limit at 125 C, and a rail carries the current of its cells
+between two via stacks of its net, so the current grows with the pitch. At 1.25 times run 031's
+load the worst rail carries 0.068 mA at 134.4 um, so the rails alone would allow about 2.6 times
+that pitch where the load is densest. On the routing side, each stack takes a horizontal track on
+Metal3 and Metal5 at every rail it crosses and most of the vertical tracks of its gcell column (5
+to 7 left of 17, run 025), so every added strap column costs tracks across all three bands, most
+where band B carries the west bin banks' traffic to the spine. The pitch therefore stays at 134.4
+um, with stacks two cuts wide and no local strap density added: the rails keep 62% of their budget,
+the drop stays under a fifth of its limit, and the global route ends with no edge over capacity
+(run 031).
 
 SRAM straps
 ~~~~~~~~~~~
@@ -884,17 +901,25 @@ of its own net and must carry, for each strap of its net that overlaps it, the f
 kit's via4Array rule fits into the shape's width by the strap's whole width (0.19 um cuts at a
 0.48 um pitch, 48 cuts for 2.81 by 4 um). Up to run 019 the flipped macros had their straps at the
 unflipped heights, and the VDD strap met each short ``VDD!`` shape over only 1.485 um with 18 cuts.
-On the final DEF of run 021 all 2,256 supply shapes carry their full arrays.
+On the final DEF of run 031 all 2,256 supply shapes carry their full arrays (``make strap-vias``).
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
 Every grid wire, via and pad connection must carry less than 70% of its DC electromigration limit at
-125 C and 1.25 times the workload's current. The first full pass of release 1.1 misses this on its Metal1
-rails: with the TopMetal1 straps 134.4 um apart, a rail in the spine carries 0.181 mA at 1.25 times
-the load, 100.7% of the 70% budget, and a cell pin 106.0% (run 026, ``make em-check``), where
-release 1.0.1's worst wire stood at 31.8% of the limit. The strap pitch has to come back towards
-100.8 um, or the stacks to the rails closer together, before release 1.1 closes. The kit gives its limits as the DCCURRENTDENSITY
+125 C and 1.25 times the workload's current. Release 1.1 meets this with the TopMetal1 straps
+134.4 um apart. In run 031 ``make em-check`` passes, and the worst grid wire, a Metal1 rail on VSS,
+carries 26.4% of the limit at 125 C (37.8% of the 70% budget), and the worst cell pin 41.1%
+(58.7%). The first full pass (run 026) failed the check at the same pitch, with a rail in the spine
+at 70.5% of the limit (100.7% of the budget) and a cell pin at 74.2% (106.0%), both beside the
+spine's clock cells. The pitch did not cause that. The gated clock trees of run 026 had been built
+with inverters at their leaves, which the clock stage then cloned into one sg13g2_inv_8 per
+register (5,324 of them), and the clock network drew 15.16 mW. With the gated trees built from
+buffers (run 027) the clock network draws 9.10 mW, and the worst rail fell to under 30% of the limit
+in run 030 and to 26.4% in run 031, at the same pitch (run 030). Release 1.0.1's worst wire stood
+at 31.8% of the limit with straps half as far apart (run 021).
+
+The kit gives its limits as the DCCURRENTDENSITY
 figures of the technology LEF, in mA per um of width for a metal and in mA per cut for a via. The
 LEF names no temperature. The SG13G2 Process Specification, section Maximum Current Densities, gives
 the same figures for 11 years at 105 C, one temperature for every layer.
@@ -982,10 +1007,10 @@ with a strap has no source or brings in nothing, or when the analysis feeds the 
 without a strap. The vias that land on the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``) are judged and reported apart from the grid's other vias.
 
-The currents come from sign-off's power and ir checks of run 021 on its final layout. Run 013 first
-judged run 011's currents against the derated limits. The workload's power is 63.43 mW at the
+The currents come from sign-off's power and ir checks of run 031 on its final layout. Run 013 first
+judged run 011's currents against the derated limits. The workload's power is 30.88 mW at the
 typical corner (1.2 V, 25 C) in the window in which the demapper iterates on a full store, of which
-the cells and macros draw 63.03 mW, and the grid is fed at the bond pads of the six VDD and six VSS
+the cells and macros draw 30.47 mW, and the grid is fed at the bond pads of the six VDD and six VSS
 core pads.
 
 .. list-table::
@@ -999,52 +1024,64 @@ core pads.
      - Place (um)
    * - VDD
      - wire
-     - 31.8%
-     - 0.081 mA
+     - 22.2%
+     - 0.057 mA
      - Metal1 rail, 0.44 um
-     - (2434.1, 873.2)
+     - (1522.7, 782.5)
    * - VDD
      - via
-     - 6.4%
-     - 0.83 mA
-     - TopVia1, 16 cuts
-     - (2496.3, 925.4)
+     - 11.6%
+     - 0.054 mA
+     - Via1, 2 cuts
+     - (849.9, 835.4)
    * - VDD
      - via onto an SRAM pin
-     - 1.9%
-     - 0.22 mA
+     - 1.1%
+     - 0.127 mA
      - Via4, 48 cuts
-     - (2498.9, 925.4), ``u_core.u_sample_bank3.u_macro``
+     - (2328.8, 964.1), ``u_core.u_sample_bank3.u_macro``
    * - VDD
      - pad connection
-     - 10.6%
-     - 14.85 mA
+     - 5.7%
+     - 7.96 mA
      - TopMetal2, 15 um
-     - ``u_pad_east_vdd1``
+     - ``u_pad_east_vdd0``
+   * - VDD
+     - cell pin
+     - 30.4%
+     - 0.046 mA
+     - Metal1, 0.26 um
+     - (744.5, 835.2)
    * - VSS
      - wire
-     - 23.6%
-     - 8.27 mA
-     - TopMetal1 strap, 4 um
-     - (715.0, 353.4)
+     - 26.4%
+     - 0.068 mA
+     - Metal1 rail, 0.44 um
+     - (1185.9, 665.3)
    * - VSS
      - via
-     - 6.6%
-     - 0.86 mA
-     - TopVia1, 16 cuts
-     - (2529.9, 1905.2)
+     - 11.1%
+     - 0.052 mA
+     - Via1, 2 cuts
+     - (782.7, 574.6)
    * - VSS
      - via onto an SRAM pin
-     - 4.3%
-     - 0.48 mA
+     - 1.3%
+     - 0.149 mA
      - Via4, 48 cuts
-     - (2527.0, 1905.2), ``u_core.u_bin_bank5.u_macro``
+     - (2390.6, 1867.2), ``u_core.u_bin_bank5.u_macro``
    * - VSS
      - pad connection
-     - 9.8%
-     - 15.49 mA
+     - 3.2%
+     - 5.05 mA
      - TopMetal1, 18 um
-     - ``u_pad_east_vss1``
+     - ``u_pad_east_vss0``
+   * - VSS
+     - cell pin
+     - 41.1%
+     - 0.062 mA
+     - Metal1, 0.26 um
+     - (2383.3, 831.7)
 
 The Metal5 straps over the SRAMs reach the Metal4 supply pins through Via4 arrays of 48 cuts, one
 at each crossing of a strap and a shape of its net. None of them comes near its limit:
@@ -1059,43 +1096,41 @@ at each crossing of a strap and a shape of its net. None of them comes near its 
      - Share of the limit at 125 C
    * - ``VDD!``
      - 908
-     - 0.216 mA, 48 cuts
-     - 0.0045 mA
-     - 1.9%
+     - 0.109 mA, 48 cuts
+     - 0.0023 mA
+     - 0.97%
    * - ``VDDARRAY!``
      - 2,144
-     - 0.195 mA, 48 cuts
-     - 0.0041 mA
-     - 1.7%
+     - 0.127 mA, 48 cuts
+     - 0.0026 mA
+     - 1.13%
    * - ``VSS!``
      - 3,800
-     - 0.479 mA, 48 cuts
-     - 0.0100 mA
-     - 4.3%
+     - 0.149 mA, 48 cuts
+     - 0.0031 mA
+     - 1.33%
 
-The limit at 125 C is 0.233 mA per cut. The SRAMs' own Metal4 pins reach 8.9% (VSS) and the pin
-metal inside standard cells 27.8% (VSS). Neither belongs to the grid, and both are still judged
-against the same bar.
+The limit at 125 C is 0.233 mA per cut. The SRAMs' own Metal4 pins reach 5.0% (VDD). The pin metal
+inside standard cells reaches 41.1% on VSS, the highest share of any element, and 30.4% on VDD.
+Neither belongs to the grid, and both are still judged against the same bar.
 
 The vias and the straps of the top metals are far from their limits, and the Metal1 rails set the
-margin on VDD. The busiest rail sections are the few microns of Metal1 next to a TopMetal1 strap's
-via stack, which carry what half a strap pitch of rail collects. The worst lies on a VDD rail just
-east of the strap at x = 2,429 um, in band A about 110 um from the east ring. On VSS the busiest
-wire is a TopMetal1 strap (x = 715.5 um) where it joins the core ring beside ``u_pad_south_vss0``,
-at 23.6%.
+margin of the grid. The busiest rail sections are the few microns of Metal1 next to a TopMetal1
+strap's via stack, which carry what half a strap pitch of rail collects. Both worst rails lie in
+band A inside the spine: on VSS beside the strap at x = 1,186 um and on VDD just east of the strap
+at x = 1,522 um. The worst cell pins lie in band A as well, beside sample bank 2 on VDD and beside
+the east column's sample bank 3 on VSS.
 
 Each pad's current, and the largest section current along its strap, are in the integration
-notes, section Supplies. The six VDD pads and the six VSS pads each bring in 65.65 mA, the load at
-1.25 times. The pad connection with the least margin is ``u_pad_east_vdd1``: 14.85 mA, 10.6% of the
-limit at 125 C in the pad cell's own TopMetal2 pin (15 um). Its strap is 33.6 um wide where the
-other straps are 40 um.
+notes, section Supplies. The six VDD pads and the six VSS pads each bring in 31.74 mA, the load at
+1.25 times. The pad connection with the least margin is ``u_pad_east_vdd0``: 7.96 mA, 5.7% of the
+limit at 125 C in the pad cell's own TopMetal2 pin (15 um).
 
-The same analysis gives the static drop, 0.26% on VDD (3.13 mV) and 0.25% on VSS (3.03 mV) at the
-workload's own power, or 0.33% and 0.32% at 1.25 times against the 2% target. Both worst nodes lie
-in the middle of band B, less than 200 um west of the spine and beside clock buffers, near
-(1107, 1432) um on VDD and (951, 1414) um on VSS. They lie halfway between the north and south
-supply pads of the west half. The pads' own current and glitch power are left out of both, and the
-current of the pad ring's I/O supplies is not analysed.
+The same analysis gives the static drop, 0.28% on VDD (3.37 mV) and 0.27% on VSS (3.25 mV) at the
+workload's own power, or 0.35% and 0.34% at 1.25 times against the 2% target. The worst VDD node
+lies in band A at the foot of sample bank 2, near (903, 836) um, and the worst VSS node in the spine
+between the bin banks of row R4, near (1411, 1701) um. The pads' own current and glitch power are
+left out of both, and the current of the pad ring's I/O supplies is not analysed.
 
 Hand-off views
 --------------

@@ -73,9 +73,14 @@ tag and data on the sample port in every cycle in which ``smp_valid`` is low.
 
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
-words. The workload keeps its real rate. The twelve runs took 63.7 s in the sign-off run of run 021,
-which shared the machine with other jobs, against an aim of 40 s. They took 44 s in the release
-sign-off run (run 017) and 40 to 53 s in other runs, with the machine's load.
+words. The workload keeps its real rate. The twelve runs took 270 s of CPU time in the sign-off run
+of run 031, which shared the machine with other jobs, against an aim of 40 s. Run 028 timed both
+releases back to back at 243 s for release 1.1 and 60 s for release 1.0.1. Both make the same
+number of evaluation passes per clock edge, but the 287 clock gates of release 1.1 raise the
+simulator's clock triggers from 34 to 309 and put every gate's latch into the part of the loop that
+runs on each pass. No option that sign-off takes from the project reaches the simulator, and the
+options tried in builds of our own saved at most 7% of the instructions. The miss stands in the
+list of open items (signoff/pending).
 
 Separate simulations: the four-state check of the RTL (``make xcheck``), the scan-shift and
 self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``), and the decode
@@ -85,7 +90,7 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs, with the instances of
-a module counted as one. The sign-off run of run 021 gave:
+a module counted as one. The sign-off run of run 031 gave:
 
 .. list-table::
    :header-rows: 1
@@ -95,17 +100,19 @@ a module counted as one. The sign-off run of run 021 gave:
      - Figure
      - Bar
    * - lines
-     - 2,329 of 2,329
+     - 2,559 of 2,559
      - 100%
      - 90%
    * - branches
-     - 1,073 of 1,078
-     - 99.54%
+     - 1,102 of 1,106
+     - 99.64%
      - 90%
 
-The stimulus alone, without the exclusions below, covers 2,337 of 2,351 lines (99.4%) and 1,082
-of 1,097 branches (98.6%). The sign-off configuration excludes only code that no input can
-reach:
+Sign-off leaves 17 points out through the exclusions below and does not count 11 points in
+constant functions or in code that constants switch off. The figures of the stimulus alone,
+without the exclusions, were last taken on the release 1.0.1 RTL (run 021: 2,337 of 2,351 lines
+and 1,082 of 1,097 branches) and were not taken again for release 1.1. The sign-off configuration
+excludes only code that no input can reach:
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +127,10 @@ reach:
      - saturation of a product
      - the operands come from 12-bit samples, and the dechirp and the halving butterflies keep
        every part below about 2,900
-   * - ``demapper``
-     - extrinsic value above 63
-     - a metric has 4 bits, and the best bin on each side of a bit has a partner across that bit
-       alone with the same other priors, so the value stays within 15 of zero
    * - ``block_decoder``
-     - extrinsic prior above 63 or below -64
+     - margin above 127 or below -128, extrinsic prior above 63 or below -64
      - its inputs stay within 15 of zero and every codeword bit lies in a codeword of weight 4 or
-       less, so the prior stays within 45 of zero
+       less, so the margin stays within 60 and the prior within 45 of zero
    * - ``sram_512x64``, ``sram_256x16``
      - a self-test compare that differs
      - the memory model returns what was written, so only a defective macro fails
@@ -135,8 +138,8 @@ reach:
      - preamble count below 2
      - the register file raises counts of 0 and 1 to 2 before they reach the tracker
 
-Five branches stay uncovered. Each can be reached, but only when two events meet within a few
-cycles, which no run lines up:
+Four branches stay uncovered in run 031. Each can be reached, but only when two events meet within
+a few cycles, which no run lines up:
 
 - the slot-freeing walk paused because another channel moves to its next slot in the same
   cycle (``bin_store_manager``);
@@ -144,19 +147,18 @@ cycles, which no run lines up:
   cycles just before it (``fft_engine``);
 - a lost window's summary reaching a channel that was disabled meanwhile (``sync_tracker``);
 - a data window that arrives before the slot chain of its lock is built, which needs about 700
-  cycles of queued slot work (``sync_tracker``);
-- a channel event that changes nothing, such as a realign miss that arrives after a
-  configuration write has already returned the channel to SEARCH (``sync_tracker``).
+  cycles of queued slot work (``sync_tracker``).
 
 Mutation check
 --------------
 
 On the release 1.1 RTL, with the extra bench, the check catches 25 of 30 mutants over all modules
-(the bar is 26) and 14 of 20 in control logic (the bar is 14) in both mutants-only runs of run 029.
-Run 026 gave 25 of 30 and 16 of 20 with the same draw. The prover set one survivor of each draw
-aside as equivalent, once the demapper's running maxima and the block decoder's symbol rows became
-registers of their own, so that no array is written on several clocks. The miss is listed in
-signoff/pending.
+(the bar is 26) and 14 of 20 in control logic (the bar is 14) in both mutants-only runs of run 029
+and in the sign-off run of run 031, with the same survivors. Without the extra bench, the chip bench
+alone catches 80.0% over all modules and 65.0% in control logic (run 031). Run 026 gave 25 of 30 and
+16 of 20 with the same draw. The prover set one survivor of each draw aside as equivalent, once the
+demapper's running maxima and the block decoder's symbol rows became registers of their own, so that
+no array is written on several clocks. The miss is listed in signoff/pending.
 
 The mutation check of the release 1.0.1 RTL, run with the collision case added to ``test=iterate``
 (sign-off's design, bench and mutants checks only), caught 27 of 30 mutants over all modules and
@@ -317,9 +319,10 @@ Gate-level runs
 ---------------
 
 Sign-off runs the twelve bench runs on the synthesized and the final netlist, each from three
-random start states and from all ones. All of them passed in every whole sign-off run, run 021 the
-last. The scan-shift and self-test simulations pass on the final netlist of run 021 too
-(``make final-scan-sim``, ``make final-bist-sim``).
+random start states and from all ones. All of them passed in every whole sign-off run, run 031 the
+last (24 of 24 items). The scan-shift and self-test simulations pass on the final netlist of run 031
+too (``make final-scan-sim``, ``make final-bist-sim``), and so does the decode counter check at the
+SRAM pins (``make macro-timing-netlist``, loops of 21 to 23 cycles).
 
 Decode counters at the SRAM pins
 --------------------------------
@@ -369,9 +372,11 @@ Own checks on bad inputs
 
 Each check that the project writes was run once on an input made to break it, and failed. The
 scan-shift and self-test simulations are covered in the record of the netlist simulations, section
-Bad inputs. On the final layout of run 021 the equivalence, scan-shift and self-test checks passed,
-and so did the electromigration, clock, margin, floorplan, strap-via and revision-timing checks and
-the read-back of the hand-off views.
+Bad inputs. On the final layout of run 031 the equivalence, scan-shift and self-test checks passed,
+and so did the electromigration, clock, margin, floorplan, strap-via, revision-timing and pad table
+checks. The read-back of the hand-off views passed its abstract, netlist, supply, parasitics and
+timing model checks, and its constraints check passed when it was run again after sign-off's
+report of the run existed (integration notes, section Hand-off views).
 
 .. list-table::
    :header-rows: 1

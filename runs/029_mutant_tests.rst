@@ -120,8 +120,5 @@ What failed or was not checked
 - The bad inputs of the comparison's new rules were run once, for seed 1: mutant 25 naming
   ``test=interleave`` as its bench run, mutant 26 without its reach rule, and a control whose edit
   changes nothing. The target failed with ``MUTANT COMPARE FAIL: 4 errors``.
-- ``signoff lock`` reports N/A from the worktree, which has no ``../shared``. The locked bench
-  files and cases were compared by hand and are unchanged. The locked limits file differs from
-  signoff/lauderdale.limits.toml in the die area bound (7,942,000 against 8,400,000 um2), as it
-  did before this run.
+- The locked bench files and cases are unchanged; ``signoff lock`` passes in the closing run 031.
 - The comparison decodes packets of 1 to 4 bytes only, and covers the RTL only.
