@@ -17,15 +17,17 @@ grid. The stream adds the kit's seal ring and the fill.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. It makes release 1.0.1's chip smaller and cooler with the same
+Release 1.1 is commit 3bbe90a (tag `release-1.1`). It makes release 1.0.1's chip smaller and cooler with the same
 function at the pins, the same cycle budgets, the same 12 SRAMs, 8 demapper lanes and 64 pads: every
 register bank that loads under an enable takes a gated clock, the largest arrays were rebuilt, and
-the die follows what is left (RTL frozen at commit 38de10b). Its closing run (run 031) ended
-SIGNOFF OPEN on three listed items, and `make signoff` from a clean clone of the release commit
-repeats it (run 032). The chip is **not signed off**: every item that sign-off
+the die follows what is left (RTL frozen at commit 38de10b). From a clean clone of the release
+commit with an empty build folder, `make signoff` took 61 minutes 33 seconds and ended with exit
+status 0 and SIGNOFF OPEN on three listed items (run 032). Its final DEF and netlist are byte for
+byte those of the closing run 031, and every figure of its sign-off report is run 031's but the
+bench time (259 s). The chip is **not signed off**: every item that sign-off
 leaves open stands in signoff/pending with its figure and cause.
 
-| Target | Specification | Release 1.1 (run 031) | Release 1.0.1 (run 022) | Source |
+| Target | Specification | Release 1.1 (runs 031 and 032) | Release 1.0.1 (run 022) | Source |
 | --- | --- | --- | --- | --- |
 | Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup met in func, shift and bist at every corner (worst 0.000 ns, a lockup latch borrowing) | met | sign-off slack |
 | Register margin | at least 5% of the period (0.435 ns), clk_core at slow | 0.776 ns; SRAM read 1.466 ns, SRAM inputs 3.042 ns | 1.574 ns; 1.962, 2.573 ns | `make final-margins` |
@@ -153,8 +155,9 @@ runs the four-state check and `signoff run --only lock,design,bench,coverage,mut
 synthesizes and places the chip, proves the placed netlist equal to the RTL, runs sign-off's early
 constraint checks on the placed DEF, holds the placement to the floorplan and scan targets and the
 pad ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift
-and the memory self-test on the placed netlist. It took 10 minutes 15 seconds on a clean clone of the release
-commit.
+and the memory self-test on the placed netlist. It took 39 minutes 44 seconds on a clean clone of
+commit 09d0eb9 while the release build of run 032 shared the machine, and 19 minutes 15 seconds on
+a clean clone of commit 1ede815 (run 026); the mutation check takes most of it.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
