@@ -45,4 +45,5 @@ Every own check that ``make signoff`` runs after sign-off passed: ``final-equiva
 ``handoff`` with every view read back, the constraints check included.
 
 CI (``.ci/run`` on a clean clone of commit 09d0eb9, the release commit with documents after it)
-passed in 39 min 44 s while this run shared the machine.
+passed in 39 min 44 s while this run shared the machine, and on a clean clone of commit 7780541,
+with this record, in 17 min 42 s.

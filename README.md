@@ -155,9 +155,9 @@ runs the four-state check and `signoff run --only lock,design,bench,coverage,mut
 synthesizes and places the chip, proves the placed netlist equal to the RTL, runs sign-off's early
 constraint checks on the placed DEF, holds the placement to the floorplan and scan targets and the
 pad ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift
-and the memory self-test on the placed netlist. It took 39 minutes 44 seconds on a clean clone of
-commit 09d0eb9 while the release build of run 032 shared the machine, and 19 minutes 15 seconds on
-a clean clone of commit 1ede815 (run 026); the mutation check takes most of it.
+and the memory self-test on the placed netlist. It took 17 minutes 42 seconds on a clean clone of
+commit 7780541, most of it the mutation check (39 minutes 44 seconds for commit 09d0eb9 while the
+release build of run 032 shared the machine).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
