@@ -52,7 +52,7 @@ handoff-views: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds
 # Each view is read back and held to the final layout, the pad table and sign-off's report. Every
 # check runs even when an earlier one fails, and the target fails if any did. The timer's sessions
 # leave their facts and logs in logs/check.
-SIGNOFF_REPORT ?= $(LAUDERDALE_ROOT)/build/signoff/lauderdale/report.json
+SIGNOFF_REPORT ?= $(LAUDERDALE_ROOT)/build/signoff/$(or $(SIGNOFF_NAME),lauderdale)/report.json
 HANDOFF_CHECK_DIR := $(HANDOFF)/logs/check
 HANDOFF_CHECKS := handoff-check-abstract handoff-check-netlists handoff-check-parasitics handoff-check-model \
   handoff-check-constraints
