@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
-CONFIG := signoff/lauderdale.toml
+CONFIG ?= signoff/lauderdale.toml
+SIGNOFF_NAME ?= lauderdale
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci test model-test cases cases-check bench signoff-ci signoff clean
 
@@ -16,6 +18,7 @@ include tools/netsim.mk
 -include tools/handoff.mk
 include tools/mutants.mk
 include tools/macro_timing.mk
+include tools/eco.mk
 
 # MODEL AND CASES
 model-test:
@@ -74,15 +77,22 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 SIGNOFF_CHECKS := signoff-run final-equivalence final-scan-sim final-bist-sim em-check \
   final-clocks final-margins revision-timing final-floorplan strap-vias handoff
 
+# Release 1.2 follows: the ECO on the release 1.1 layout, and the same checks on the ECO's layout in
+# the patched copy of the sources (tools/eco.mk).
 signoff: $(RESULTS)/6_final.gds
+	failed=""; $(MAKE) --no-print-directory signoff-checks || failed=" lauderdale"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed lauderdale_eco"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-checks:
 	failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: signoff-run final-equivalence final-scan-sim final-bist-sim final-clocks final-margins final-floorplan
+.PHONY: signoff-checks signoff-run final-equivalence final-scan-sim final-bist-sim final-clocks final-margins final-floorplan
 
 signoff-run:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/lauderdale
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 final-equivalence:
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final
@@ -167,7 +177,7 @@ strap-vias-placed: $(RESULTS)/3_place.def
 # static IR analysis, against 70% of the technology LEF's DC limits derated from 105 C to 125 C. The
 # cell, pad and SRAM views give the pin metal through which the grid is fed and drawn. Each core
 # supply pad's current into the grid must add up with the others to the load.
-EM_IR_DIR ?= $(BUILD)/signoff/lauderdale/ir
+EM_IR_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir
 EM_REPORT ?= $(BUILD)/signoff/em_check.rpt
 
 .PHONY: em-check
