@@ -153,12 +153,14 @@ Mutation check
 --------------
 
 On the release 1.1 RTL, with the extra bench, the check catches 25 of 30 mutants over all modules
-(the bar is 26) and 14 of 20 in control logic (the bar is 14) in both mutants-only runs of run 029
-and in the sign-off run of run 031, with the same survivors. Without the extra bench, the chip bench
-alone catches 80.0% over all modules and 65.0% in control logic (run 031). Run 026 gave 25 of 30 and
-16 of 20 with the same draw. The prover set one survivor of each draw aside as equivalent, once the
-demapper's running maxima and the block decoder's symbol rows became registers of their own, so that
-no array is written on several clocks. The miss is listed in signoff/pending.
+(the bar is 26) and 16 of 20 in control logic (the bar is 14) in the mutants check of run 033. Runs
+026, 029 and 031 caught 14 of 20 in control logic with the same draw, before ``test=unanswered``
+and ``test=slot_reuse`` were added. Run 026 is recorded with 16 of 20, but its sign-off report
+gives 14 of 20 with the same six control survivors, so the control figure never fell. Without the
+extra bench, the chip bench alone catches 80.0% over all modules and 65.0% in control logic. The
+prover set one survivor of each draw aside as equivalent, once the demapper's running maxima and
+the block decoder's symbol rows became registers of their own, so that no array is written on
+several clocks. The miss over all modules is listed in signoff/pending.
 
 The mutation check of the release 1.0.1 RTL, run with the collision case added to ``test=iterate``
 (sign-off's design, bench and mutants checks only), caught 27 of 30 mutants over all modules and
@@ -211,12 +213,78 @@ The five survivors of the release 1.1 draw over all modules:
        only ``rst_n`` resets in test mode, takes a single frame. No word taken at the sample port
        can reach an output before the next ``rst_n``
 
-The control draw's survivors are 91 (``group == 0`` stuck at 1 in ``block_start`` of the decode
-sequencer), 92 (the transform's ``op_en`` never reset), 94 (bit 3 of the transform's
-``wait_count`` increment inverted), 102 (``!win_valid`` stuck at 1 in ``summary_load``), 109
-(``executing`` inverted in the register file's ``ack_toggle``) and 110 (``link_valid`` of the
-bin-store manager stuck at 0). Only 92 is in the mutant comparison, and the others were not
-analysed for run 029. At 14 of 20 the control bar is met without margin.
+The control draw's survivors on the release 1.1 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 91
+     - ``group == 0`` stuck at 1 in ``block_start`` of the decode sequencer
+     - no output changes. From pass 2 on, the prefetch of the next block's priors restarts in every
+       group of a block's first symbol. The prior bank keeps only the last SF words written, and
+       the last restart, which reads all SF words in order, comes 64 cycles or more before the
+       next block starts (8 lanes), so no pass stalls. The design's assertions ``prefetch_engine_free`` and
+       ``prior_words_in_order`` fail on it in the simulator, but the check drops assertions
+   * - 92
+     - the transform's ``op_en`` is never reset
+     - no output changes (section Mutant comparison)
+   * - 94
+     - bit 3 of the transform's ``wait_count`` increment inverted, in CALC
+     - equivalent. The count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10 and reaches 10 after the
+       same ten steps as 0 to 10, so SUMMARY follows on the same edge and ``mag_calc`` still acts
+       in the first cycle only. Only the value left behind differs (3 against 11), and every path
+       into DRAIN or CALC clears it first
+   * - 102
+     - ``!win_valid`` stuck at 1 in ``summary_load``
+     - no output changes. It acts only when the transform reaches SUMMARY while a summary waits at
+       the tracker, and only a lost window's summary can wait there. That summary is issued when
+       the transform frees the channel's older window and goes idle, and the idle tracker takes it
+       at once, while the next window needs a whole transform (about 1,070 cycles at SF7) to reach
+       SUMMARY. So the uncovered ``fft_engine`` branch named under Coverage cannot be reached
+   * - 109
+     - ``executing`` inverted in the register file's ``ack_toggle``
+     - caught by ``test=unanswered``
+   * - 110
+     - the clear of the bin-store manager's ``link_valid`` stuck at 0
+     - caught by ``test=slot_reuse``
+
+We checked 91, 94 and 102 on copies of the RTL in the simulator with counters added. On mutant
+91, ``test=latency`` restarts the prefetch 549 times with no stall inside a pass and passes with
+exact records, ``PASS_CYCLES`` and ``PRIOR_LATENCY``. On mutant 94 every one of the 166 windows of
+that run spends 11 advancing cycles in CALC. On the RTL, ``test=meet`` issues 5 lost-window
+summaries, each taken within one cycle, and the nearest window summary comes 1,500 cycles after one
+of them.
+
+Mutant 109 lets the acknowledge follow the request in every cycle but the execute cycle. A
+``RESULT_DATA`` read is then acknowledged one cycle after it executes, before the popped word
+(0x0000 for an empty buffer) reaches the read data, which still holds the previous read's word.
+With ``clk`` running the word arrives long before the SPI side shifts it out. The interface note
+says that a read the core has not answered by the 16th rising edge returns 0x0000, so
+``test=unanswered`` stops ``clk`` 1 to 10 rising edges after the eighth ``spi_sclk`` edge of a
+``RESULT_DATA`` read of the empty buffer, each time after an ``ID`` read, and starts it again after
+the frame. Every read must return 0x0000. On the mutant, with ``clk`` stopped after 5 edges, the
+read returns the ``ID`` word::
+
+  RESULT_DATA of the empty buffer with clk stopped 5 edges after the request reads c5d1, expected 0000
+
+Mutant 110 lets the hold register of the chain read port keep a slot's link after an allocation has
+written that slot's link again. The decoder stops on the slot after the last slot of its last
+packet, so the hold matters only when a later packet takes exactly that slot as its first, with
+the next slot busy, and is the next packet decoded. ``test=slot_reuse`` builds that case with four
+SF7 packets of one byte. Channel 0 locks on slots 0 to 5 and channel 1 on slots 6 to 10, which
+stays locked. Channel 0's packet is aborted, and a packet on channel 2 takes slots 0 to 4 and is
+decoded, so the decoder stops on slot 5. A packet on channel 0 then takes slots 0 to 4 again and
+stays locked, and the packet on channel 3 takes slot 5 and slots 11 to 14. Its record must match
+and ``PASS_COUNT`` must be 2. On the mutant, pass 1 reads its second symbol from slot 6::
+
+  channel 3 record word 0 is e801, expected e401
+  PASS_COUNT after slots were taken again: register 14 reads 3, expected 2
+
+Both runs pass on the RTL in the simulator and in the check's own Verilator build, where they take
+0.3 s and 3.1 s. Neither mutant is in the mutant comparison, since the check now catches both.
 
 Mutant 25 delays the sample domain's reset from the fall of ``rst_n`` to the next ``smp_clk``
 edge. With ``smp_clk`` running, that edge clears in the same time step every register that the

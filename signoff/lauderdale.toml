@@ -147,7 +147,7 @@ model = ["views/bondpad_70x70.v"]
 [[extra_bench]]
 top = "extra_tb"
 files = ["tb/bench_pkg.sv", "tb/bench_host_pkg.sv", "tb/extra_runs_pkg.sv", "tb/bench_if.sv", "tb/extra_tb.sv"]
-plusargs = ["+test=latency", "+test=interleave"]
+plusargs = ["+test=latency", "+test=interleave", "+test=unanswered", "+test=slot_reuse"]
 
 # COVERAGE
 # Code that no input can reach.

@@ -22,6 +22,8 @@ package extra_runs_pkg;
         "latency":       test_latency();
         "interleave":    test_interleave();
         "reset_stopped": test_reset_stopped();
+        "unanswered":    test_unanswered();
+        "slot_reuse":    test_slot_reuse();
         default:         fail({"unknown test ", test_name});
       endcase
       finish_run();
@@ -162,6 +164,112 @@ package extra_runs_pkg;
       #(8.0 * SMP_HALF_NS);
       forget_stream();
       cleared_by_reset("rst_n with smp_clk stopped");
+    endtask
+
+    // RUN: READS THAT THE CORE HAS NOT ANSWERED
+    // clk stops a few cycles after the eighth rising spi_sclk edge of a RESULT_DATA read of the
+    // empty buffer and runs again after the frame. Every such read must return 0x0000, whether the
+    // core answered before clk stopped or not, and not the word of the ID read before it.
+    int clk_edges_left = 0;  // clk stops after this many more rising edges
+
+    task stopped_read(input logic [6:0] address, input int edges, output logic [15:0] data);
+      logic [7:0] command;
+      logic [31:0] shift_in;
+      command = {1'b1, address};
+      shift_in = '0;
+      vif.spi_cs_n = 1'b0;
+      for (int index = 0; index < 32; index++) begin
+        vif.spi_mosi = (index < 8) ? command[7 - index] : 1'b0;
+        #(SPI_HALF_NS);
+        vif.spi_sclk = 1'b1;
+        if (index == 7) clk_edges_left = edges;
+        #(SPI_HALF_NS);
+        shift_in[31 - index] = vif.spi_miso;
+        vif.spi_sclk = 1'b0;
+      end
+      #(SPI_HALF_NS);
+      vif.spi_cs_n = 1'b1;
+      vif.spi_mosi = 1'b0;
+      spi_frames++;
+      spi_status = shift_in[23:16];
+      data = shift_in[15:0];
+      #200.0;
+      clk_edges_left = 0;
+      vif.clk_run = 1'b1;
+      #200.0;
+    endtask
+
+    task test_unanswered();
+      logic [15:0] value;
+      chip_reset();
+      for (int edges = 1; edges <= 10; edges++) begin
+        check_reg(REG_ID, CHIP_ID, "ID before a read with clk stopped");
+        stopped_read(REG_RESULT_DATA, edges, value);
+        check_ready(1'b1, $sformatf("RESULT_DATA read with clk stopped after %0d edges", edges));
+        if (value !== 16'h0000) begin
+          fail($sformatf("RESULT_DATA of the empty buffer with clk stopped %0d edges after the request reads %h, expected 0000",
+                         edges, value));
+        end
+      end
+      counter_equals(REG_RESULT_LEVEL, 0, "RESULT_LEVEL after reads with clk stopped");
+      counter_equals(REG_IRQ_STATUS, 0, "IRQ_STATUS after reads with clk stopped");
+    endtask
+
+    // RUN: SLOTS OF A DECODED PACKET TAKEN AGAIN
+    // Slots are taken upwards from slot 0. A packet of six symbols on channel 0 takes slots 0 to 5
+    // and one of five on channel 1 takes 6 to 10 and stays locked. Channel 0's packet is aborted,
+    // and a packet of five on channel 2 takes slots 0 to 4 and is decoded, so the decoder ends on
+    // slot 5. Another packet of five, on channel 0, takes slots 0 to 4 and stays locked, and the
+    // packet on channel 3 then starts at slot 5 and goes on at slot 11. Its record must be exact.
+    task wait_locked(input int chan, input string what);
+      int state;
+      int polls;
+      polls = 0;
+      state = 0;
+      while (polls < 60) begin
+        read_counter(ch_reg(chan, CH_STATE), state);
+        if ((state & 7) == 5 || (state & 7) == 6) return;
+        #5000.0;
+        polls++;
+      end
+      fail($sformatf("%s: channel %0d did not lock, CH_STATE %h", what, chan, state));
+    endtask
+
+    task test_slot_reuse();
+      chip_reset();
+      for (int chan = 0; chan < 4; chan++) begin
+        configure_channel(chan, 7, (chan == 0) ? 2 : 1, 1, 2);
+        reg_write(ch_reg(chan, CH_TIMEOUT), 16'h0000);
+      end
+      reg_write(REG_IRQ_ENABLE, IRQ_RECORD);
+
+      // Slots 0 to 5 on channel 0, then 6 to 10 on channel 1
+      add_packet(0, 7, 2, random_payload(1), .preamble(3), .wanted(1'b0), .data_limit(1));
+      add_noise(1, 256);
+      add_packet(1, 7, 1, random_payload(1), .preamble(3), .wanted(1'b0), .data_limit(1));
+      merge_pending(6, 1'b1);
+      wait_locked(0, "six-symbol packet");
+      wait_locked(1, "packet that stays locked");
+      wait_stream_empty();
+      configure_channel(0, 7, 1, 1, 2);
+      counter_equals(REG_ABORTS, 1, "ABORTS after a configuration write to a locked channel");
+
+      // Slots 0 to 4, decoded
+      add_packet(2, 7, 1, random_payload(1), .preamble(3));
+      merge_pending(3);
+      receive_expected();
+
+      // Slots 0 to 4 again, then slot 5 and 11 onwards
+      add_packet(0, 7, 1, random_payload(1), .preamble(3), .wanted(1'b0), .data_limit(1));
+      add_noise(3, 256);
+      add_packet(3, 7, 1, random_payload(1), .preamble(3));
+      merge_pending(6, 1'b1);
+      receive_expected();
+      counter_equals(REG_PACKETS, 2, "PACKETS after slots were taken again");
+      counter_equals(REG_PASS_COUNT, 2, "PASS_COUNT after slots were taken again");
+      counter_equals(REG_PACKET_LOSSES, 0, "PACKET_LOSSES after slots were taken again");
+      wait_locked(1, "packet that stayed locked");
+      wait_locked(0, "packet on slots 0 to 4");
     endtask
 
     task counter_equals(input logic [6:0] address, input int expected_value, input string what);

@@ -41,6 +41,7 @@ module extra_tb;
   extra_runs bench;
 
   // CLOCKS
+  // A run may stop clk after a given number of rising edges, counted here.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     pins.clk_run = 1'b1;
@@ -48,6 +49,10 @@ module extra_tb;
     forever begin
       #(period_ns / 2.0);
       clk = pins.clk_run ? ~clk : 1'b0;
+      if (clk && bench != null && bench.clk_edges_left > 0) begin
+        bench.clk_edges_left--;
+        if (bench.clk_edges_left == 0) pins.clk_run = 1'b0;
+      end
     end
   end
 
