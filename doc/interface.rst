@@ -351,13 +351,15 @@ cleared by the datapath reset unless the table says otherwise.
      - D
      - R
      - 0x0000
-     - bits 15 to 0 of the demapper's pass cycles, summed over all passes
+     - bits 15 to 0 of the demapper's pass cycles, summed over all passes; a served read also
+       copies bits 31 to 16 into the holding register
    * - 0x11
      - ``PASS_CYCLES_HI``
      - D
      - R
      - 0x0000
-     - bits 31 to 16 of the same sum
+     - the holding register: bits 31 to 16 of the same sum as the last served ``PASS_CYCLES_LO``
+       read took them (release 1.1: read live)
    * - 0x12
      - ``PASS_SYMBOLS``
      - D
@@ -418,8 +420,20 @@ cleared by the datapath reset unless the table says otherwise.
        bits 15 to 8 frequency offset of the last lock in bins, two's complement, saturated
 
 A spreading-factor code of 3 acts as SF9, and a preamble count of 0 or 1 reads back as written
-and acts as 2. ``RESULT`` means that ``RESULT_LEVEL`` is not 0. ``PASS_CYCLES_LO`` and ``_HI`` are
-read live, so the host should read them while the decoder is idle.
+and acts as 2. ``RESULT`` means that ``RESULT_LEVEL`` is not 0.
+
+The pass cycle counter is 32 bits wide, and the host reads it as one sample by reading
+``PASS_CYCLES_LO`` and then ``PASS_CYCLES_HI``, also while a decode runs. A served
+``PASS_CYCLES_LO`` read copies bits 31 to 16 of the counter into a 16-bit holding register in the
+cycle in which its own read data is taken, and ``PASS_CYCLES_HI`` returns that register. A read
+frame cut short after its eighth rising edge is served as well. A read that is refused or shown
+not ``READY`` copies nothing, and a ``PASS_CYCLES_HI`` read changes nothing. The holding register
+is cleared by the datapath reset, as the counter is, and reads 0 until the first
+``PASS_CYCLES_LO`` read after it. ``PASS_SYMBOLS``, ``PASS_COUNT`` and ``PRIOR_LATENCY`` are read
+live. Release 1.1 has no holding register and reads both halves live, so there the low half can
+wrap between the two frames and the pair can be 65,536 cycles off. A release 1.1 host must read
+them while the decoder is idle.
+
 With 8 demapper lanes the prior loop of every block takes 21 cycles at SF7 and 23 at SF9, which
 ``PRIOR_LATENCY`` shows after a decode at that spreading factor.
 
@@ -511,7 +525,8 @@ Resets
    * - core reset
      - ``CONTROL.CORE_RESET`` set
      - core datapath (trackers, bin store, decode queue, demapper, decoder, result buffer
-       pointers, datapath counters), the sample front end and both sides of the sample FIFO
+       pointers, datapath counters and the pass cycle holding register), the sample front end
+       and both sides of the sample FIFO
      - 200 ns (two SPI frames always exceed it)
    * - sample reset
      - ``CONTROL.SMP_RESET`` set
@@ -587,3 +602,25 @@ Where requests meet
      - ignored
    * - two packets completed on different channels in one cycle
      - queued in channel order
+   * - served ``PASS_CYCLES_LO`` read in a cycle in which the pass cycle counter steps
+     - both halves come from the counter value of the cycle in which the read data is taken,
+       so the step, a carry out of bit 15 included, is in both halves or in neither. In
+       release 1.1 a later ``PASS_CYCLES_HI`` read returns the live upper half, which holds every
+       carry since the ``PASS_CYCLES_LO`` read
+   * - ``PASS_CYCLES_LO`` read and a core reset or ``rst_n``
+     - a read taken before the reset loads the holding register, and the reset clears it. A
+       read that meets the core reset is shown not ``READY`` or refused and copies nothing, and a
+       frame that meets ``rst_n`` is ignored. ``PASS_CYCLES_HI`` reads 0 after the reset until the
+       next served ``PASS_CYCLES_LO`` read. Release 1.1 reads the cleared counter, also 0
+   * - ``PASS_CYCLES_LO`` read and the start of a self-test
+     - a read taken before the self-test hold begins loads the holding register, and the hold
+       clears it. A read that reaches the core during the hold is refused, or shown not
+       ``READY``, and copies nothing. After the test ``PASS_CYCLES_HI`` reads 0 until the next
+       served ``PASS_CYCLES_LO`` read, as in release 1.1, whose counter the hold cleared
+   * - ``PASS_CYCLES_HI`` read with no served ``PASS_CYCLES_LO`` read since the datapath reset
+     - reads 0, whatever the counter holds. Release 1.1 returns bits 31 to 16 of the counter
+   * - refused ``PASS_CYCLES_LO`` read
+     - returns 0, sets ``REFUSED`` and leaves the holding register as it is. A refused read meets
+       the datapath in reset or self-test, which clears the holding register, so
+       ``PASS_CYCLES_HI`` then reads 0 until the next served ``PASS_CYCLES_LO`` read. Release 1.1
+       reads the cleared counter, also 0

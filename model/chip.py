@@ -13,6 +13,11 @@ SLOTS = 96
 DESCRIPTORS = 8
 RESULT_WORDS = 256
 START_MASK = 0xFFFF
+LANES = 8
+
+PASS_CYCLES_LO = 0x10
+PASS_CYCLES_HI = 0x11
+RELEASES = ("1.1", "1.2")
 
 
 @dataclass
@@ -51,6 +56,52 @@ class Timing:
         return passes * (symbols * (1 << sf) / self.lanes + self.decode_overhead)
 
 
+# PASS CYCLE REGISTERS
+
+def pass_cycles(words, passes, lanes=LANES):
+    """Pass cycles of passes that read words bin words in all, from first read to last."""
+    if lanes == 8:
+        return 2 * words - passes
+    return words * 16 // lanes
+
+
+class PassCycleRegisters:
+    """PASS_CYCLES_LO and PASS_CYCLES_HI as the host reads them.
+
+    Release 1.2 copies bits 31 to 16 of the counter into a holding register at every served LO
+    read, and a HI read returns the holding register, so LO then HI is one sample. Release 1.1
+    reads both halves live.
+    """
+
+    def __init__(self, release="1.2"):
+        if release not in RELEASES:
+            raise ValueError("release %s is not one of %s" % (release, ", ".join(RELEASES)))
+        self.release = release
+        self.count = 0
+        self.held = 0
+
+    def step(self, cycles=1):
+        self.count = min(self.count + cycles, 0xFFFFFFFF)
+
+    def reset(self):
+        """Datapath reset: core reset, self-test hold or rst_n."""
+        self.count = 0
+        self.held = 0
+
+    def read(self, address, served=True):
+        """Read data of one frame. A read that is refused or shown not READY returns 0."""
+        if address not in (PASS_CYCLES_LO, PASS_CYCLES_HI):
+            raise ValueError("0x%02x is not a pass cycle register" % address)
+        if not served:
+            return 0
+        if address == PASS_CYCLES_LO:
+            self.held = self.count >> 16
+            return self.count & 0xFFFF
+        if self.release == "1.1":
+            return self.count >> 16
+        return self.held
+
+
 @dataclass
 class Packet:
     channel: int
@@ -80,7 +131,7 @@ class WindowEvent:
 class Chip:
     """Transaction-level model: port words in, result-buffer words and counters out."""
 
-    def __init__(self, configs, timing=None, options=None):
+    def __init__(self, configs, timing=None, options=None, release="1.2"):
         self.configs = dict(configs)
         self.timing = timing or Timing()
         self.options = options or {}
@@ -105,6 +156,7 @@ class Chip:
         self.realign_margins = []
         self.decoder_free = 0.0
         self.timed_holds = []            # (release cycle, symbols) of queued packets
+        self.registers = PassCycleRegisters(release)
 
     # SAMPLE FRONT END
 
@@ -168,7 +220,9 @@ class Chip:
         counters = self.counters
         counters["passes_total"] += result.passes
         counters["pass_symbols"] += result.passes * lock.symbols
-        counters["pass_words"] += result.passes * lock.symbols * max(1, (1 << config.sf) // 16)
+        pass_words = lock.symbols * max(1, (1 << config.sf) // 16)
+        counters["pass_words"] += result.passes * pass_words
+        self.registers.step(result.passes * pass_cycles(pass_words, 1))
         written = len(words) <= self.result_free
         if written:
             self.result_free -= len(words)

@@ -6,7 +6,8 @@ import numpy as np
 import pytest
 
 from . import chirp, decoder, dsp, make_cases, tracker
-from .chip import Chip, ChannelConfig, Timing, load_case, read_hex
+from .chip import (PASS_CYCLES_HI, PASS_CYCLES_LO, Chip, ChannelConfig, PassCycleRegisters, Timing,
+                   load_case, pass_cycles, read_hex)
 
 
 def run_packets(sf, cr, length, placements, snr_db=None, seed=0, preamble_sent=8, **config):
@@ -408,6 +409,60 @@ def test_port_words():
     words = chirp.port_words({1: (np.array([-1, 5]), np.array([2047, -2048])),
                               3: (np.array([0, 1]), np.array([2, 3]))})
     assert list(words) == [0x1FFF, 0x17FF, 0x3000, 0x3002, 0x1005, 0x1800, 0x3001, 0x3003]
+
+
+# PASS CYCLE REGISTERS
+
+def read_sample(registers, between=0):
+    low = registers.read(PASS_CYCLES_LO)
+    registers.step(between)
+    return registers.read(PASS_CYCLES_HI) << 16 | low
+
+
+def test_pass_cycles_read_as_one_sample():
+    registers = PassCycleRegisters()
+    registers.step(0xFFF0)
+    assert read_sample(registers, between=0x20) == 0xFFF0
+    assert registers.read(PASS_CYCLES_HI) == 0
+    assert read_sample(registers) == 0x10010
+
+    live = PassCycleRegisters("1.1")
+    live.step(0xFFF0)
+    assert read_sample(live, between=0x20) == 0x1FFF0
+
+
+def test_pass_cycles_holding_register():
+    registers = PassCycleRegisters()
+    registers.step(3 * 0x10000 + 5)
+    assert registers.read(PASS_CYCLES_HI) == 0
+    assert registers.read(PASS_CYCLES_LO) == 5
+    registers.step(0x10000)
+    assert [registers.read(PASS_CYCLES_HI) for _ in range(2)] == [3, 3]
+
+    assert registers.read(PASS_CYCLES_LO, served=False) == 0
+    assert registers.read(PASS_CYCLES_HI) == 3
+    assert registers.read(PASS_CYCLES_HI, served=False) == 0
+
+    registers.reset()
+    registers.step(0x20000)
+    assert registers.read(PASS_CYCLES_HI) == 0
+    assert read_sample(registers) == 0x20000
+
+    registers.step(1 << 32)
+    assert read_sample(registers) == 0xFFFFFFFF
+    with pytest.raises(ValueError):
+        registers.read(0x12)
+    with pytest.raises(ValueError):
+        PassCycleRegisters("1.0")
+
+
+def test_pass_cycles_follow_the_decodes():
+    model, words, values = load_case(make_cases.CASES_DIR / "single_block")
+    model.run(words)
+    expected = pass_cycles(values["pass_words"], values["passes_total"])
+    assert model.registers.count == expected == 2 * 640 - 4
+    assert read_sample(model.registers) == expected
+    assert pass_cycles(640, 4, lanes=16) == 640 and pass_cycles(640, 4, lanes=32) == 320
 
 
 # CASES
