@@ -223,7 +223,7 @@ cells-by-structure:
 	  --liberty $(VIEW_LIBS_TYP) --out $(CELLS_TABLE)
 
 # CONTINUOUS INTEGRATION
-test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan pad-table-placed \
+test ci: model-test cases-check xcheck signoff-ci eco-test place equivalence early check-floorplan pad-table-placed \
   strap-vias-placed scan-sim bist-sim
 
 clean:

@@ -109,3 +109,17 @@ eco-signoff:
 	failed=""; $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory eco-compare || failed="$$failed eco-compare"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PATCHED BENCH IN CI
+# The test of the holding register on the patched copy's RTL, in the simulator. The simulator exits
+# 0 after a failed bench, so the last line decides.
+ECO_TEST_BENCH := tb/bench_if.sv tb/bench_pkg.sv tb/bench_host_pkg.sv tb/pass_hold_pkg.sv tb/pass_hold_tb.sv
+
+.PHONY: eco-test
+eco-test: $(ECO_SOURCE)/.patched
+	mkdir -p $(ECO_BUILD)/test
+	cd $(ECO_SOURCE) && $(SIMULATOR) sim --timescale 1ns/1ps -DFUNCTIONAL --top pass_hold_tb --seed 1 \
+	  --threads 4 --build-threads 4 $(MUTANT_MODELS) $$(ls rtl/*.sv) $(ECO_TEST_BENCH) +test=pass_hold \
+	  > $(ECO_BUILD)/test/pass_hold.log 2>&1 || { tail -n 20 $(ECO_BUILD)/test/pass_hold.log; exit 1; }
+	tail -n 3 $(ECO_BUILD)/test/pass_hold.log
+	test "$$(tail -n 1 $(ECO_BUILD)/test/pass_hold.log)" = "BENCH PASS"
