@@ -1132,6 +1132,37 @@ lies in band A at the foot of sample bank 2, near (903, 836) um, and the worst V
 between the bin banks of row R4, near (1411, 1701) um. The pads' own current and glitch power are
 left out of both, and the current of the pad ring's I/O supplies is not analysed.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one register behaviour on the routed release 1.1 database: a served read of
+``PASS_CYCLES_LO`` takes bits 31 to 16 of the pass cycle counter into a 16-bit holding register,
+which ``PASS_CYCLES_HI`` returns (interface note, Register map). The release 1.1 RTL and scripts
+stay as they are, so make rebuilds that database, and the RTL and bench change are patches in eco/.
+
+We derive the budget from the edit before the ECO's own runs:
+
+- Cells added: 16 holding flops, one clock gate, two clock buffers of the read gate's master (8
+  flops each, the fanout limit) and the enable cells that the frozen netlist lacks. The patch
+  derivation copies 8 of them, so the edit adds 27 cells, and the bound of 40 leaves room for 13
+  hold buffers.
+- Cells removed and moved: none. Every counter bit still feeds the counter's own logic, so no gate
+  is left without a load, and every frozen cell is locked during legalization.
+- Nets rerouted: the edit changes the pins of 77 nets (counter bits, holding outputs, clock and
+  scan enable nets, enable logic, reset branches and the scan splice). In the trial of run 034 the
+  router moved 14 more nets that the edit did not touch (18%), so the bound is 120, with two nets
+  for each possible hold buffer.
+
+The multiplexer keeps its place and routing, and only the 16 pins that took the counter's upper
+half move to the holding register, so the read data path gains no logic level. The gate takes its
+clock from the read gate's clock net, which the release 1.1 tree built for register-file gates.
+
+Release 1.1 was globally routed with adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
+Metal4 and Metal5, which the route hook sets ahead of the global route (the router's log line is in
+tools/README.rst). The platform's own 0.05 on every layer is set at the floorplan stage and serves
+only the placer's routability estimate. The ECO's incremental route and the hold rounds use the
+same per-layer values.
+
 Hand-off views
 --------------
 

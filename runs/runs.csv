@@ -31,3 +31,4 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 030,RTL 38de10b (33122 cells),full run with the new clock tree and whole sign-off,0.000,0.000,0.084,,3,0,873363,58.2,SIGNOFF FAIL on three pending rows left with nothing to hold and a 69.9 fF SRAM output; clock network 9.03 mW of 30.67 mW; em-check passes; overflow cleared by band B at 1.15 in a trial
 031,RTL 38de10b (33122 cells),release 1.1 closing run to GDS and whole sign-off with the record renewed,0.000,0.000,0.060,,0,0,884770,58.4,SIGNOFF OPEN on mutants (listed tool row) routing (top_layer) and electrical (spi_miso pad only); power 30.88 mW; clock network 9.10 mW; em-check passes; no global route overflow
 032,RTL 38de10b (33122 cells),release 1.1 make signoff from a clean clone of 3bbe90a,0.000,0.000,0.060,,0,0,884770,58.4,SIGNOFF OPEN on mutants routing and electrical (all listed); record 21 of 21; final DEF and netlist equal to run 031; every own check and the hand-off read-back pass; 61 min 33 s
+034,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),functional ECO edit and finish on the release 1.1 database,0.000,0.000,0.060,,0,0,,,frozen trial 27 added 0 removed 0 moved 91 rerouted; SRAM hold rounds added nothing; ECO sign-off not finished
