@@ -15,6 +15,24 @@ engine green, packet finder yellow, packet decoder cyan, register file, SPI slav
 magenta, sample front end red. The power grid alone is drawn in the design plan, section Power
 grid. The stream adds the kit's seal ring and the fill.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 makes `PASS_CYCLES_HI` return the upper half of the pass cycle counter taken by the last
+served `PASS_CYCLES_LO` read, so that LO then HI is one sample (doc/interface.rst, Register map). It
+is built as an ECO on the release 1.1 database: eco/ holds the RTL and bench patches, `make
+eco-source eco-final` applies them to a copy, resynthesizes it, edits the routed layout and
+finishes it in build/eco, and `make eco-signoff` runs the ECO's sign-off configuration
+(signoff/lauderdale_eco.toml, with its frozen table and goals) and every own check in the patched
+copy, then compares its figures with release 1.1 (scripts/compare_releases.py). `make signoff` runs
+release 1.1 and then the ECO.
+
+The first ECO build (run 034) added 27 cells, removed and moved none and rerouted 91 nets in the
+frozen check's trial; setup is met and hold is 0.060 ns in every mode, as in release 1.1, and no
+SRAM input needed a hold cell. The ECO's sign-off run, its own checks, the hand-off read-back and a
+clean-clone `make signoff` have not been completed, so release 1.2 has no verdict yet. `make
+eco-test` (in CI) runs the new bench test on the patched copy; it fails on the release 1.1 RTL
+(run 034).
+
 ## Release 1.1
 
 Release 1.1 is commit 3bbe90a (tag `release-1.1`). It makes release 1.0.1's chip smaller and cooler with the same
