@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only
-the requirements and the plan. They worked concrete cases through it and reported only faults
-that they could show. A second review, of the same kind, came after the specification was
+The plan was reviewed before any design work, in a round that had only the requirements and the
+plan, worked concrete cases through it and reported only faults that it could show. A second review, of the same kind, came after the specification was
 written. The table keeps every finding, its fix and the test or run that covers it. Bench runs
 are named by their plusarg (``test=spi`` is the run ``+test=spi`` of the chip testbench).
 
@@ -237,3 +236,96 @@ layout on it. Its findings came from the run records, the sign-off reports and f
      - the stage's hook writes the report of record after one more incremental route, with no
        markers where the router writes none
      - ``make grt`` (run 031)
+
+Release 1.2
+-----------
+
+The release 1.2 job changes one register behaviour as an ECO on the routed release 1.1 database
+(plan, section Release 1.2 ECO). Rows 1 to 6 are the findings of the job's plan review, each with
+the test or run that the review named; rows 7 to 10 came from reading release 1.1's scripts and
+run records for the job, and from the ECO's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Copying the cone of the read data register from the resynthesized netlist would replace
+       the whole read multiplexer (about 480 register bits) with several hundred new cells, since
+       gate names differ between the netlists.
+     - high
+     - only the holding register, its gate and its enable logic are copied, found by register
+       name; the 16 multiplexer pins that took the counter's bits 31 to 16 for address 0x11 are
+       moved to the holding register's outputs
+     - sign-off frozen check and goals (27 cells added, 0 removed, 0 moved); equivalence of the
+       ECO's final netlist with the resynthesized patched RTL (``make final-equivalence`` in the
+       patched copy)
+   * - 2
+     - A clock gate on a leaf driver of the 1.1 tree would clock the new flops about 0.45 ns
+       late, against 0.257 ns of clk_core skew.
+     - medium
+     - the new gate takes ``u_read_gate``'s clock net, and two buffers of 8 flops each drive its
+       flops
+     - sign-off clocks and slack on the ECO layout; ``make final-clocks`` and
+       ``make final-margins`` in the patched copy
+   * - 3
+     - The plan's scan figure was wrong (8,345 flops, not 8,347), and balancing the chains would
+       put 12 new flops on chains 1 mm west, across band B's strap column.
+     - medium
+     - the 16 flops go on the register file's own chain (chain 5) in placement order, between
+       two flops on the same clock tree, with no lockup latch; that chain grows by 16
+     - ``make final-scan-sim`` through all six chains and ``make final-floorplan`` on the ECO
+       netlist and layout
+   * - 4
+     - Pending and record rows are keyed by level, so the ECO level's pad items would come back
+       unlisted and its record and power promise would never be compared with release 1.1.
+     - medium
+     - the ECO level has its own pending rows where the 1.1 cause holds unchanged, its own record
+       rows, and ``make eco-compare`` compares power, clock power, IR, EM, hold, margins and area
+       with release 1.1's within 2%
+     - the ECO configuration's verdict and ``make eco-compare`` in the clean-clone run
+   * - 5
+     - ``make signoff`` as planned ran no own check on the ECO layout, so a broken scan stitch or
+       stale hand-off views would pass unseen.
+     - medium
+     - ``make signoff`` runs every own check and the hand-off read-back again in the patched copy,
+       on the ECO's final netlist and layout
+     - ``make signoff`` from a clean clone
+   * - 6
+     - The gate's enable as first written left out the datapath reset, so the holding register's
+       reset could depend on the reset edge alone.
+     - low
+     - the enable is the served LO read or the datapath reset
+     - ``test=pass_hold`` of the patched bench (HI after core reset, self-test and ``rst_n``)
+   * - 7
+     - The route stage's hook appeared to set per-layer adjustments that the stage then replaced
+       by 0.05 on every layer, so the released route would not have used the plan's capacities.
+     - low
+     - none needed: release 1.1's global route log prints Metal2 65%, Metal3 50%, Metal4 15% and
+       Metal5 15% after the hook; the 0.05 is set at the floorplan stage for the placer's estimate
+       only. The plan says so, and the ECO's incremental route uses the same per-layer values
+     - run 031's global route log (excerpt in the tools README); run 034
+   * - 8
+     - The control draw seemed to fall from 16 to 14 of 20 between runs 026 and 029.
+     - low
+     - none in the design: run 026's own report gives 14 of 20, and the 16 was a copying mistake
+       in three run records, now corrected; survivors 109 and 110 were real gaps and got tests,
+       91, 94 and 102 change no output pin
+     - run 033 (control 16 of 20); ``test=unanswered`` and ``test=slot_reuse`` of the extra bench
+   * - 9
+     - The integration notes asked for ``smp_clk`` running during ``rst_n`` while the interface
+       note's section Resets allowed it stopped, and its table still asked for it running.
+     - low
+     - both notes and the table now say that ``rst_n`` acts with ``smp_clk`` running or stopped
+     - ``test=reset_stopped`` of the extra bench
+   * - 10
+     - The verification note called an ``fft_engine`` branch reachable that its mutation section
+       (survivor 102) argues no input reaches.
+     - low
+     - the Coverage section now names it as unreachable and counted uncovered
+     - run 033 (counters on the RTL in ``test=meet``)

@@ -521,7 +521,8 @@ Resets
    * - chip reset
      - ``rst_n`` low
      - everything, including configuration, the phase bits and ``SMP_DROPS``
-     - 1 us, with ``clk`` and ``smp_clk`` running; 1 us after ``clk`` starts at power-up
+     - 1 us with ``clk`` running, ``smp_clk`` running or stopped (below); 1 us after ``clk``
+       starts at power-up
    * - core reset
      - ``CONTROL.CORE_RESET`` set
      - core datapath (trackers, bin store, decode queue, demapper, decoder, result buffer

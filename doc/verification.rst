@@ -138,16 +138,20 @@ excludes only code that no input can reach:
      - preamble count below 2
      - the register file raises counts of 0 and 1 to 2 before they reach the tracker
 
-Four branches stay uncovered in run 031. Each can be reached, but only when two events meet within
-a few cycles, which no run lines up:
+Four branches stay uncovered in run 031. Three can be reached, but only when two events meet
+within a few cycles, which no run lines up:
 
 - the slot-freeing walk paused because another channel moves to its next slot in the same
   cycle (``bin_store_manager``);
-- a finished transform whose summary waits because a lost window's summary was issued in the
-  cycles just before it (``fft_engine``);
 - a lost window's summary reaching a channel that was disabled meanwhile (``sync_tracker``);
 - a data window that arrives before the slot chain of its lock is built, which needs about 700
   cycles of queued slot work (``sync_tracker``).
+
+The fourth, a finished transform whose summary waits because a lost window's summary is still
+waiting at the tracker (``fft_engine``), was first listed here as reachable. The reasoning under
+Mutation check (mutant 102) shows that no input reaches it: a lost window's summary is taken in the
+cycle after it is issued, while the next window needs a whole transform to reach SUMMARY. It is
+counted as uncovered, not excluded, since the configuration's exclusions were not changed for it.
 
 Mutation check
 --------------

@@ -120,7 +120,7 @@ delays its free branches to match the gated ones.
 What failed
 -----------
 
-- Mutants: 25 of 30 caught against 26 (control 16 of 20, met). The prover now reads the design
+- Mutants: 25 of 30 caught against 26 (control 14 of 20, met; first copied here as 16 of 20, corrected from the run's own sign-off report). The prover now reads the design
   and set one survivor aside as equivalent. The verification note lists the survivors.
 - Crossings: the stitched chain passes from the sample reset synchronizer's first stage to a
   lockup latch::

@@ -98,7 +98,7 @@ Results
      - 25 of 30
      - 25 of 30
    * - control mutants caught (bar 14)
-     - 16 of 20
+     - 14 of 20 (first copied as 16 of 20; corrected from run 026's sign-off report)
      - 14 of 20
    * - survivors over all modules
      - 13, 23, 25, 26, 27
@@ -115,8 +115,8 @@ What failed or was not checked
 
 - The mutation check stays below its bar. Survivor 25 is caught only outside it, and the other
   four change no output pin.
-- The control draw's 14 of 20 meets its bar without margin. Run 026 gave 16 of 20 with the same
-  draw and RTL, and the control survivors 91, 94, 102, 109 and 110 were not analysed.
+- The control draw's 14 of 20 meets its bar without margin. Run 026 was recorded here with 16 of 20,
+  a copying mistake (its sign-off report gives 14 of 20; run 033), and the control survivors 91, 94, 102, 109 and 110 were not analysed.
 - The bad inputs of the comparison's new rules were run once, for seed 1: mutant 25 naming
   ``test=interleave`` as its bench run, mutant 26 without its reach rule, and a control whose edit
   changes nothing. The target failed with ``MUTANT COMPARE FAIL: 4 errors``.

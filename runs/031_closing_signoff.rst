@@ -63,7 +63,7 @@ Layout
      - 244 s, 100% / 99.5%
      - 270 s, 100% / 99.6%
    * - mutants (all, control)
-     - 25 of 30, 16 of 20
+     - 25 of 30, 14 of 20 (first copied as 16 of 20; corrected from run 026's sign-off report)
      - 25 of 30, 14 of 20
 
 Sign-off items
