@@ -72,9 +72,9 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 
 # SIGN-OFF
 # Every result from the sources to the finished stream, then the sign-off command and the project's
-# own checks on the final netlist and layout. Each check runs even when an earlier one fails, and
-# the target fails if any did.
-SIGNOFF_CHECKS := signoff-run final-equivalence final-scan-sim final-bist-sim em-check \
+# own checks: the four-state check of the RTL, and the rest on the final netlist and layout. Each
+# check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CHECKS := signoff-run xcheck final-equivalence final-scan-sim final-bist-sim em-check \
   final-clocks final-margins revision-timing final-floorplan strap-vias handoff
 
 # Release 1.2 follows: the ECO on the release 1.1 layout, and the same checks on the ECO's layout in

@@ -1,14 +1,4 @@
-# The note goes into a tEXt chunk right after the PNG signature and header, which take 33 bytes.
-proc mark_generated {path text} {
-  set file [open $path rb]
-  set png [read $file]
-  close $file
-  set data "Comment\0$text"
-  set chunk [binary format Ia*a*I [string length $data] tEXt $data [zlib crc32 tEXt$data]]
-  set file [open $path wb]
-  puts -nonewline $file "[string range $png 0 32]$chunk[string range $png 33 end]"
-  close $file
-}
+source [file join [file dirname [info script]] image_note.tcl]
 
 # Any error ends the session, which the GUI would otherwise keep open. The GUI exits with status 0
 # even then, so the make rule checks that both pictures were written.
