@@ -27,7 +27,18 @@ $(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(shell git -C $(LAUDERDALE_ROOT) ls-file
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	git -C $(LAUDERDALE_ROOT) ls-files | rsync -a --files-from=- $(LAUDERDALE_ROOT)/ $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(MAKE) --no-print-directory eco-source-unchanged
 	touch $@
+
+# The copy has no lock beside it, so sign-off's lock check finds nothing to compare there. The
+# limits, the bench files and the test cases that the release's own lock check compares must then
+# be the release's, byte for byte, in the copy too: the patches may only change the RTL and add
+# bench files.
+.PHONY: eco-source-unchanged
+eco-source-unchanged:
+	changed=0; for file in $$(git -C $(LAUDERDALE_ROOT) ls-files signoff tb tests); do \
+	  cmp -s $(LAUDERDALE_ROOT)/$$file $(ECO_SOURCE)/$$file || { echo "changed in the patched copy: $$file"; changed=1; }; \
+	done; exit $$changed
 
 # RESYNTHESIS
 # The ECO's build holds the netlist under the flow's own name, which the synthesis rule makes there.
@@ -123,3 +134,16 @@ eco-test: $(ECO_SOURCE)/.patched
 	  > $(ECO_BUILD)/test/pass_hold.log 2>&1 || { tail -n 20 $(ECO_BUILD)/test/pass_hold.log; exit 1; }
 	tail -n 3 $(ECO_BUILD)/test/pass_hold.log
 	test "$$(tail -n 1 $(ECO_BUILD)/test/pass_hold.log)" = "BENCH PASS"
+
+# CLOSE-UP OF THE ECO
+# The added cells and the multiplexer cells whose pins moved, on the ECO's final layout. The GUI
+# exits with status 0 after a failed script, so the rule looks for the picture.
+ECO_IMAGE ?= $(ECO_BUILD)/eco_closeup.png
+
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final.done
+	rm -f $(ECO_IMAGE)
+	cd $(LAUDERDALE_ROOT) && QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def PATCH=$(ECO_BUILD)/patch.tsv \
+	  IMAGE=$(abspath $(ECO_IMAGE)) $(PICTURES) -gui -no_splash flow/eco_image.tcl > $(ECO_BUILD)/eco_image.log 2>&1
+	grep -E '^added cells' $(ECO_BUILD)/eco_image.log || { tail -5 $(ECO_BUILD)/eco_image.log; exit 1; }
+	test -s $(ECO_IMAGE)

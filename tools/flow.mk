@@ -63,7 +63,8 @@ floorplan: $(RESULTS)/2_floorplan.def
 FLOW_HOOKS := $(filter-out %/report_stage.tcl %/report_placed.tcl %/report_clocks.tcl \
   %/export_stage.tcl %/export_equivalence.tcl %/congestion_image.tcl %/layout_image.tcl \
   %/handoff_views.tcl %/report_margins.tcl %/report_corner.tcl %/eco_hold.tcl %/eco_hold_pins.tcl \
-  %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl %/eco_edit.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
+  %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl %/eco_edit.tcl \
+  %/eco_image.tcl %/image_note.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(FLOW_HOOKS) \
     $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/flow/views.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
