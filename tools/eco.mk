@@ -103,13 +103,20 @@ eco-finish-stage:
 
 # SIGN-OFF OF THE ECO
 # Sign-off and every own check run from the patched copy, on the ECO's final layout, against the
-# resynthesized patched netlist, with the release 1.1 final layout as the frozen start. Then the
+# resynthesized patched netlist, with the release 1.1 final layout as the frozen start. The
+# equivalence check of the final netlist with the patched RTL also takes the release's synthesis
+# stages as hints, since the layout keeps the release's cells wherever the RTL did not change. Then the
 # ECO's figures are compared with release 1.1's.
-ECO_SIGNOFF_ARGS := -D results=$(ECO_RESULTS) -D frozen=$(RESULTS)
+# The copy's build/flow/lauderdale is a link to the ECO's build, so that sign-off reads the ECO's
+# layout by the release's own relative paths and records the final DEF among its inputs, which the
+# hand-off's constraints check holds to the DEF that it reads.
+ECO_SIGNOFF_ARGS := -D frozen=$(RESULTS)
 
 eco-checks: $(ECO_BUILD)/final.done
+	mkdir -p $(ECO_SOURCE)/build/flow && ln -sfn $(ECO_FLOW) $(ECO_SOURCE)/build/flow/lauderdale
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) signoff-checks CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=lauderdale_eco \
-	  SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" FLOW_BUILD=$(ECO_FLOW) FLOW_THREADS=$(FLOW_THREADS)
+	  SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" FLOW_BUILD=$(ECO_FLOW) FLOW_THREADS=$(FLOW_THREADS) \
+	  EQ_HINT_STAGES=$(SYNTH_DIR)/stages
 
 eco-compare:
 	python3 $(LAUDERDALE_ROOT)/scripts/compare_releases.py \

@@ -202,6 +202,10 @@ EQ_LIBS = $(VIEW_LIBS_SLOW)
 
 EQ_STAGE ?= 3_place
 
+# Further synthesis stage folders to guide the search, such as those of the release that an ECO's
+# layout keeps its cells from; the checker believes nothing in them.
+EQ_HINT_STAGES ?=
+
 equivalence: $(RESULTS)/$(EQ_STAGE).def
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(LAUDERDALE_ROOT) && $(SYNTHESIS) ref --top lauderdale_chip $(addprefix --lib ,$(EQ_LIBS)) \
@@ -210,6 +214,7 @@ equivalence: $(RESULTS)/$(EQ_STAGE).def
 	cd $(LAUDERDALE_ROOT) && STAGE_DB=$(RESULTS)/$(EQ_STAGE).odb NETLIST=$(EQ_DIR)/in/placed.v \
 	  $(LAYOUT) -exit flow/export_equivalence.tcl > $(EQ_DIR)/export.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	index=0; for dir in $(EQ_HINT_STAGES); do index=$$((index + 1)); cp -r $$dir $(EQ_DIR)/in/hints_$$index || exit 1; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
@@ -223,7 +228,7 @@ equivalence: $(RESULTS)/$(EQ_STAGE).def
 	  echo "clock: ['clk', 'smp_clk', 'spi_sclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: [$$(index=0; printf "'in/stages'"; for dir in $(EQ_HINT_STAGES); do index=$$((index + 1)); printf ", 'in/hints_%s'" $$index; done)]"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  echo "threads: $(FLOW_THREADS)"; \
