@@ -142,8 +142,8 @@ foreach cell $cells {
 }
 
 # PLACES ASKED FOR
-# Each holding flop stands by the multiplexer gate that it feeds, the clock gate and its enable
-# logic by the read gate. Legalization moves only these cells.
+# Each holding flop stands by the multiplexer gate that it feeds, the enable logic by the read gate,
+# and the clock gate at the centre of its buffers (below). Legalization moves only these cells.
 proc place_near {inst location} {
   lassign $location x y
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -187,6 +187,14 @@ foreach group $groups {
   lappend clock_buffers $buffer
   incr index
 }
+
+# The gate stands between its buffers, so that its own output wire stays short, and the read gate's
+# clock net runs on to it: on the first build, with the gate by the read gate, 150 um from its
+# flops, the flops were clocked 0.10 ns after the latest register of the release.
+set buffer_places [lmap buffer $clock_buffers { micron_location $buffer }]
+place_near [dict get $created $gate_name] [list \
+  [expr {[tcl::mathop::+ {*}[lmap place $buffer_places { lindex $place 0 }]] / [llength $buffer_places]}] \
+  [expr {[tcl::mathop::+ {*}[lmap place $buffer_places { lindex $place 1 }]] / [llength $buffer_places]}]]
 
 detailed_placement
 foreach inst $frozen_insts { $inst setPlacementStatus PLACED }

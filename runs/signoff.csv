@@ -18,3 +18,22 @@ lauderdale,setup_slack_ns,0
 lauderdale,synth_cells,33046
 lauderdale,timed_endpoints,79728
 lauderdale,wire_length_um,3.22564e+06
+lauderdale_eco,bench_demap_lanes,8
+lauderdale_eco,bench_demap_window_end_ns,3.7544e+07
+lauderdale_eco,bench_demap_window_start_ns,3.7337e+07
+lauderdale_eco,bench_pass_cycles_per_symbol,63.958
+lauderdale_eco,bench_prior_latency_cycles,23
+lauderdale_eco,cell_area_um2,885937
+lauderdale_eco,core_area_um2,4.3867e+06
+lauderdale_eco,demap_pass_cycles_x_lanes,511.664
+lauderdale_eco,die_area_um2,7.94112e+06
+lauderdale_eco,excepted_endpoints,942
+lauderdale_eco,exceptions,24
+lauderdale_eco,hold_slack_ns,0.060229
+lauderdale_eco,max_delays_ns,309.78
+lauderdale_eco,period_ns,8.695
+lauderdale_eco,power_mw,30.8873
+lauderdale_eco,setup_slack_ns,0
+lauderdale_eco,synth_cells,33232
+lauderdale_eco,timed_endpoints,79892
+lauderdale_eco,wire_length_um,3.22875e+06

@@ -1,8 +1,8 @@
 include = "signoff/lauderdale.toml"
 
 # Release 1.2 is judged in the copy of the sources that carries the patches of eco/, from that
-# copy's root. results names the ECO's results folder and frozen the release 1.1 results that the
-# ECO started from; make passes both.
+# copy's root, where make links build/flow/lauderdale to the ECO's build, so results keeps its
+# value. frozen names the release 1.1 results that the ECO started from; make passes it.
 [vars]
 frozen = "../../flow/lauderdale/results"
 
