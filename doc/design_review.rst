@@ -243,7 +243,7 @@ Release 1.2
 The release 1.2 job changes one register behaviour as an ECO on the routed release 1.1 database
 (plan, section Release 1.2 ECO). Rows 1 to 6 are the findings of the job's plan review, each with
 the test or run that the review named; rows 7 to 10 came from reading release 1.1's scripts and
-run records for the job, and from the ECO's own runs.
+run records for the job, and rows 11 to 14 from the ECO's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +262,9 @@ run records for the job, and from the ECO's own runs.
      - only the holding register, its gate and its enable logic are copied, found by register
        name; the 16 multiplexer pins that took the counter's bits 31 to 16 for address 0x11 are
        moved to the holding register's outputs
-     - sign-off frozen check and goals (27 cells added, 0 removed, 0 moved); equivalence of the
-       ECO's final netlist with the resynthesized patched RTL (``make final-equivalence`` in the
-       patched copy)
+     - sign-off frozen check and goals (27 cells added, 0 removed, 0 moved; runs 035 and 036);
+       equivalence of the ECO's final netlist with the patched RTL (``make final-equivalence`` in
+       the patched copy; sign-off's equiv is listed, row 12)
    * - 2
      - A clock gate on a leaf driver of the 1.1 tree would clock the new flops about 0.45 ns
        late, against 0.257 ns of clk_core skew.
@@ -280,7 +280,7 @@ run records for the job, and from the ECO's own runs.
      - the 16 flops go on the register file's own chain (chain 5) in placement order, between
        two flops on the same clock tree, with no lockup latch; that chain grows by 16
      - ``make final-scan-sim`` through all six chains and ``make final-floorplan`` on the ECO
-       netlist and layout
+       netlist and layout (runs 035 and 036)
    * - 4
      - Pending and record rows are keyed by level, so the ECO level's pad items would come back
        unlisted and its record and power promise would never be compared with release 1.1.
@@ -329,3 +329,34 @@ run records for the job, and from the ECO's own runs.
      - low
      - the Coverage section now names it as unreachable and counted uncovered
      - run 033 (counters on the RTL in ``test=meet``)
+   * - 11
+     - With the clock gate placed by the read gate, 150 um from its flops, the new flops were
+       clocked at 2.66 to 2.67 ns at slow, 0.10 ns after the latest register of run 031, and
+       clk_core skew grew from 0.257 to 0.359 ns.
+     - medium
+     - the gate stands between its two buffers; the flops are then clocked at 2.51 to 2.52 ns
+     - run 035 (``make final-clocks`` in the patched copy); run 036
+   * - 12
+     - Sign-off's equiv left 44 product registers of the complex multiplier undecided against the
+       resynthesized patched netlist: the release's synthesis redraws every unit after any change
+       of the text, also when it follows the release's recorded operator choices, so the
+       multipliers that the ECO keeps differ from the resynthesized ones.
+     - medium
+     - listed (``lauderdale_eco:equiv:registers``); the own equivalence check proves the whole
+       final netlist equal to the patched RTL, with the release's synthesis stages as further
+       hints
+     - run 035; ``make final-equivalence`` in the patched copy (run 036)
+   * - 13
+     - The hand-off's constraints check failed on the ECO: sign-off lists its inputs by path inside
+       the project, and the ECO's final DEF lay outside the patched copy.
+     - low
+     - the patched copy's build/flow/lauderdale links to the ECO's build, so sign-off reads and
+       records the ECO's layout by the release's own paths
+     - run 035 (a slack run through the link, then the constraints check); run 036
+   * - 14
+     - Sign-off's lock check has nothing to compare in the patched copy, which has no lock beside
+       it.
+     - low
+     - ``make eco-source`` fails unless the copy's limits, bench and test files are the release's
+       byte for byte; the release level's lock check compares those
+     - ``make eco-source`` (seen failing on a changed bench file, run 035)

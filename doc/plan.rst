@@ -1155,7 +1155,19 @@ We derive the budget from the edit before the ECO's own runs:
 
 The multiplexer keeps its place and routing, and only the 16 pins that took the counter's upper
 half move to the holding register, so the read data path gains no logic level. The gate takes its
-clock from the read gate's clock net, which the release 1.1 tree built for register-file gates.
+clock from the read gate's clock net, which the release 1.1 tree built for register-file gates, and
+stands between its two buffers. On the first build (run 034) it stood by the read gate, 150 um from
+its flops, and drove its buffers over that wire: the new flops were clocked at 2.66 to 2.67 ns at
+slow, 0.10 ns after the latest register of run 031 (2.567 ns, from 2.310 ns).
+
+Equivalence has two references. Sign-off's ``equiv`` compares the final netlist with the patched
+RTL as resynthesized by the release's script, and ``make final-equivalence`` in the patched copy
+proves the final netlist equal to the patched RTL, guided by the synthesis stages of both the
+resynthesis and the release. The release's synthesis draws every unit's cells anew after any
+change of the text: the resynthesized netlist differs from the release's in every unit, and built
+following the release's recorded operator choices it came out the same byte for byte. So the two
+netlists carry differently built multipliers, which sign-off's check could not close in run 035
+(44 product registers undecided); the own check proves the whole netlist in about 6 minutes.
 
 Release 1.1 was globally routed with adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
 Metal4 and Metal5, which the route hook sets ahead of the global route (the router's log line is in

@@ -439,6 +439,30 @@ more than three blocks, or bin reads that meet log-magnitude writes, since no sa
 during these decodes. Copies at 16 and 32 lanes passed when run by hand, but the moved-counter
 edits move nothing there.
 
+Release 1.2
+-----------
+
+Release 1.2 is verified in the patched copy of the sources (``make eco-source``), whose bench
+adds ``test=pass_hold`` (tb/pass_hold_tb.sv, from the eco/ bench patch; the locked bench and the
+cases stay as they are). The test streams three SF9 packets with a wrong CRC and reads LO and HI
+while the decoder runs, across the carry out of bit 15, and checks HI:LO as one sample of the
+counter; it reads HI after a core reset, a self-test and ``rst_n``, and after a refused LO read. It
+fails on the release 1.1 RTL and passes on the patched RTL (run 034, and ``make eco-test`` in CI).
+Sign-off runs it as an extra bench run of the ECO level, with the chip bench, coverage, the
+gate-level runs and the mutation check on the patched RTL.
+
+The mutation check draws the same 30 and 20 mutants on the patched RTL as on release 1.1 (the
+register file's lines shift by the patch) and leaves the same survivors, 25 of 30 and 16 of 20
+(run 035), for the causes given above; the ECO level lists the item with release 1.1's cause.
+The holding register itself is in no mutant of the draw.
+
+Equivalence of the ECO's final netlist is proved by the project's own check against the patched
+RTL (``make final-equivalence`` in the copy). Sign-off's equiv compares it with the resynthesized
+patched netlist, whose multipliers are built otherwise than the release's cells that the layout
+keeps, and leaves 44 product registers undecided (listed; design plan, section Release 1.2 ECO).
+The scan-shift and self-test simulations run on the ECO's final netlist through all six chains,
+chain 5 now 16 flops longer.
+
 Own checks on bad inputs
 ------------------------
 
@@ -518,6 +542,25 @@ report of the run existed (integration notes, section Hand-off views).
      - ``smp_por_stage: test=interleave passes on the mutant, which it must catch``,
        ``prior_addr_bit8: no seed changed prior_write, so no run reached the mutant`` and
        ``the control gave the same output changes``, ending ``MUTANT COMPARE FAIL: 4 errors``
+   * - holding register test of the patched bench (``make eco-test``)
+     - the release 1.1 RTL, and a copy of the patched RTL whose holding register is cleared by
+       ``rst_n`` instead of the datapath reset
+     - ``PASS_CYCLES_HI reads 0001, expected 0000``, ``BENCH FAIL: 3 errors in pass_hold``; the
+       copy fails at the first HI read after a core reset (run 034)
+   * - ECO patch derivation (``scripts/eco_patch.py``)
+     - the release's own synthesized netlist given as the patched one, which has no holding
+       register
+     - ``No cell of the patched netlist matches u_core.u_register_file.pass_cycles_hold*``, exit 1
+       (run 035)
+   * - patched copy against the release's limits, bench and cases (``make eco-source``)
+     - a line added to the copy's ``tb/bench_pkg.sv``
+     - ``changed in the patched copy: tb/bench_pkg.sv``, exit 1 (run 035)
+   * - release comparison (``make eco-compare``)
+     - a copy of the ECO's sign-off report with its power raised by 3%
+     - ``FAIL power_mw moved by +3.01%``, ``release comparison: FAIL``, exit 1 (run 035)
+   * - ECO close-up (``make eco-image``)
+     - a first version of the script that matched the holding flops by a wrong name pattern
+     - ``ECO picture failed: expected 16 moved multiplexer pins, found 0`` (run 035)
        (run 029)
    * - SRAM strap vias (``make strap-vias``)
      - the final DEF of release 1.0, and a DEF with the 8 by 6 Via4 arrays deleted
