@@ -1167,7 +1167,8 @@ resynthesis and the release. The release's synthesis draws every unit's cells an
 change of the text: the resynthesized netlist differs from the release's in every unit, and built
 following the release's recorded operator choices it came out the same byte for byte. So the two
 netlists carry differently built multipliers, which sign-off's check could not close in run 035
-(44 product registers undecided); the own check proves the whole netlist in about 6 minutes.
+(44 product registers undecided; the same 44 in run 036, and 35 of them with ten times the
+patience in that run's probe); the own check proves the whole netlist in about 6 minutes.
 
 Release 1.1 was globally routed with adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on
 Metal4 and Metal5, which the route hook sets ahead of the global route (the router's log line is in

@@ -453,13 +453,16 @@ gate-level runs and the mutation check on the patched RTL.
 
 The mutation check draws the same 30 and 20 mutants on the patched RTL as on release 1.1 (the
 register file's lines shift by the patch) and leaves the same survivors, 25 of 30 and 16 of 20
-(run 035), for the causes given above; the ECO level lists the item with release 1.1's cause.
+(runs 035 and 036), for the causes given above; the ECO level lists the item with release 1.1's
+cause. In run 036 ``test=reset_stopped`` failed again on the check's own mutant netlist with no
+mutant on, built by sign-off 1.6d.
 The holding register itself is in no mutant of the draw.
 
 Equivalence of the ECO's final netlist is proved by the project's own check against the patched
 RTL (``make final-equivalence`` in the copy). Sign-off's equiv compares it with the resynthesized
 patched netlist, whose multipliers are built otherwise than the release's cells that the layout
-keeps, and leaves 44 product registers undecided (listed; design plan, section Release 1.2 ECO).
+keeps, and leaves 44 product registers undecided (listed; design plan, section Release 1.2 ECO;
+runs 035 and 036).
 The scan-shift and self-test simulations run on the ECO's final netlist through all six chains,
 chain 5 now 16 flops longer.
 
