@@ -238,9 +238,11 @@ runs the four-state check and `signoff run --only lock,design,bench,coverage,mut
 synthesizes and places the chip, proves the placed netlist equal to the RTL, runs sign-off's early
 constraint checks on the placed DEF, holds the placement to the floorplan and scan targets and the
 pad ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift
-and the memory self-test on the placed netlist. It took 17 minutes 42 seconds on a clean clone of
-commit 7780541, most of it the mutation check (39 minutes 44 seconds for commit 09d0eb9 while the
-release build of run 032 shared the machine).
+and the memory self-test on the placed netlist, and `make eco-test` runs the release 1.2 bench test
+on the patched copy. On a clean clone of commit 588e4ef, with nothing else running, it took 35
+minutes 47 seconds, 28 minutes of it the mutation check, whose extra bench gained the two control
+tests of run 033 (17 minutes 42 seconds for commit 7780541 before them). That is above the 20
+minutes that CI aims at and well under its limit.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
