@@ -241,8 +241,7 @@ pad ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and s
 and the memory self-test on the placed netlist, and `make eco-test` runs the release 1.2 bench test
 on the patched copy. On a clean clone of commit 588e4ef, with nothing else running, it took 35
 minutes 47 seconds, 28 minutes of it the mutation check, whose extra bench gained the two control
-tests of run 033 (17 minutes 42 seconds for commit 7780541 before them). That is above the 20
-minutes that CI aims at and well under its limit.
+tests of run 033 (17 minutes 42 seconds for commit 7780541 before them).
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
