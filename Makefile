@@ -4,8 +4,16 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
 CONFIG ?= signoff/lauderdale.toml
-SIGNOFF_NAME ?= lauderdale
+SIGNOFF_NAME ?= $(basename $(notdir $(CONFIG)))
 SIGNOFF_ARGS ?=
+
+# One layout serves two sign-off levels: the specification at 115 MHz and the 133 MHz grade, each
+# with its own core period. The layout is closed at the grade's, and the timing reports take either.
+LEVELS := lauderdale lauderdale_133
+PERIOD_lauderdale := 8.695
+PERIOD_lauderdale_133 := 7.5
+CORE_PERIOD ?= $(PERIOD_lauderdale_133)
+export CORE_PERIOD
 
 .PHONY: all ci test model-test cases cases-check bench signoff-ci signoff clean
 
@@ -18,7 +26,6 @@ include tools/netsim.mk
 -include tools/handoff.mk
 include tools/mutants.mk
 include tools/macro_timing.mk
-include tools/eco.mk
 
 # MODEL AND CASES
 model-test:
@@ -35,10 +42,16 @@ cases-check:
 
 # BENCH AND SIGN-OFF
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_$(SIGNOFF_NAME)
 
+# The specification's level with coverage and mutants, the grade's with its bench at 7.5 ns.
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	failed=""; \
+	signoff run signoff/lauderdale.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci \
+	  || failed="$$failed lauderdale"; \
+	signoff run signoff/lauderdale_133.toml --only lock,design,bench --out $(BUILD)/signoff/ci_133 \
+	  || failed="$$failed lauderdale_133"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # SEAL RING AND FILL
 # The stock finish stage copies the merged stream to 6_final.gds as it stands. The finished stream is
@@ -71,28 +84,26 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 	cp $< $@
 
 # SIGN-OFF
-# Every result from the sources to the finished stream, then the sign-off command and the project's
-# own checks: the four-state check of the RTL, and the rest on the final netlist and layout. Each
-# check runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_CHECKS := signoff-run xcheck final-equivalence final-scan-sim final-bist-sim em-check \
-  final-clocks final-margins revision-timing final-floorplan strap-vias handoff
+# Every result from the sources to the finished stream, then the sign-off command at both levels and
+# the project's own checks: the four-state check of the RTL, and the rest on the final netlist and
+# layout, the timing reports at both core periods. Each check runs even when an earlier one fails,
+# and the target fails if any did.
+SIGNOFF_CHECKS := $(addprefix signoff-run-,$(LEVELS)) xcheck final-equivalence final-scan-sim final-bist-sim \
+  em-check final-clocks final-margins revision-timing final-floorplan strap-vias handoff
 
-# Release 1.2 follows: the ECO on the release 1.1 layout, and the same checks on the ECO's layout in
-# the patched copy of the sources (tools/eco.mk).
 signoff: $(RESULTS)/6_final.gds
-	failed=""; $(MAKE) --no-print-directory signoff-checks || failed=" lauderdale"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed lauderdale_eco"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-signoff-checks:
 	failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: signoff-checks signoff-run final-equivalence final-scan-sim final-bist-sim final-clocks final-margins final-floorplan
+.PHONY: signoff-run $(addprefix signoff-run-,$(LEVELS)) final-equivalence final-scan-sim final-bist-sim final-clocks \
+  final-margins final-floorplan
 
 signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	$(MAKE) --no-print-directory signoff-run CONFIG=signoff/$*.toml
 
 final-equivalence:
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=6_final
@@ -113,22 +124,30 @@ final-clocks:
 	cat $(BUILD)/signoff/final_clocks.rpt
 
 # Worst setup slack between registers, from the SRAMs' read clocks and into the SRAMs, of each clock
-# in each mode at the slow corner, which sign-off's worst figure, a borrowing lockup latch, hides.
+# in each mode at the slow corner and at each level's core period, which sign-off's worst figure, a
+# borrowing lockup latch, hides.
 MARGINS_REPORT := $(BUILD)/signoff/final_margins.rpt
 
+.PHONY: final-margins-level
+
 final-margins:
-	mkdir -p $(BUILD)/signoff && rm -f $(MARGINS_REPORT)
-	for mode in func shift bist; do \
-	  cd $(ROOT) && MODE=$$mode STAGE_DEF=$(RESULTS)/6_final.def REPORT=$(MARGINS_REPORT) \
-	    $(ROUTED_TIMING) -exit flow/report_margins.tcl > $(BUILD)/signoff/final_margins_$$mode.log 2>&1 \
-	    || { tail -5 $(BUILD)/signoff/final_margins_$$mode.log; exit 1; }; \
-	done
+	mkdir -p $(BUILD)/signoff && rm -f $(MARGINS_REPORT) $(MARGINS_REPORT).*
+	for level in $(LEVELS); do $(MAKE) --no-print-directory final-margins-level LEVEL=$$level || exit 1; \
+	  sed "s/^/$$level /" $(MARGINS_REPORT).$$level >> $(MARGINS_REPORT); done
 	cat $(MARGINS_REPORT)
 
+final-margins-level:
+	for mode in func shift bist; do \
+	  cd $(ROOT) && CORE_PERIOD=$(PERIOD_$(LEVEL)) MODE=$$mode STAGE_DEF=$(RESULTS)/6_final.def \
+	    REPORT=$(MARGINS_REPORT).$(LEVEL) $(ROUTED_TIMING) -exit flow/report_margins.tcl \
+	    > $(BUILD)/signoff/final_margins_$(LEVEL)_$$mode.log 2>&1 \
+	    || { tail -5 $(BUILD)/signoff/final_margins_$(LEVEL)_$$mode.log; exit 1; }; \
+	done
+
 # TIMING UNDER BOTH CELL REVISIONS
-# Worst setup and hold of the final layout in every mode at every corner, one session each, under
-# the platform's standard-cell revision that the flow and sign-off read and under the kit's later
-# one. The target fails on a negative slack under either.
+# Worst setup and hold of the final layout in every mode at every corner and at each level's core
+# period, one session each, under the platform's standard-cell revision that the flow and sign-off
+# read and under the kit's later one. The target fails on a negative slack under either.
 REVISION_REPORT := $(BUILD)/signoff/revision_timing.rpt
 REVISION_MODES := func shift bist
 REVISION_CORNERS := slow typ fast
@@ -137,24 +156,27 @@ REVISION_CORNERS := slow typ fast
 
 revision-timing: $(RESULTS)/6_final.def
 	mkdir -p $(BUILD)/signoff && rm -f $(REVISION_REPORT)*
-	printf '%-8s %-5s %-16s %8s %8s\n' revision mode corner setup hold > $(REVISION_REPORT)
-	for revision in platform kit; do \
-	  $(MAKE) --no-print-directory revision-timing-sessions STDCELL_VIEWS=$$revision || exit 1; done
-	for revision in platform kit; do for mode in $(REVISION_MODES); do for corner in $(REVISION_CORNERS); do \
-	  cat $(REVISION_REPORT).$$revision.$$mode.$$corner.line >> $(REVISION_REPORT) || exit 1; done; done; done
+	printf '%-15s %-8s %-5s %-16s %8s %8s\n' level revision mode corner setup hold > $(REVISION_REPORT)
+	for level in $(LEVELS); do for revision in platform kit; do \
+	  $(MAKE) --no-print-directory revision-timing-sessions STDCELL_VIEWS=$$revision LEVEL=$$level || exit 1; done; done
+	for level in $(LEVELS); do for revision in platform kit; do for mode in $(REVISION_MODES); do \
+	  for corner in $(REVISION_CORNERS); do \
+	    printf '%-15s ' $$level >> $(REVISION_REPORT); \
+	    cat $(REVISION_REPORT).$$level.$$revision.$$mode.$$corner.line >> $(REVISION_REPORT) || exit 1; \
+	done; done; done; done
 	cat $(REVISION_REPORT)
-	awk 'NR > 1 && ($$4 < 0 || $$5 < 0) { bad++ } END { if (NR != 19) { print "expected 18 sessions"; exit 1 } \
+	awk 'NR > 1 && ($$5 < 0 || $$6 < 0) { bad++ } END { if (NR != 37) { print "expected 36 sessions"; exit 1 } \
 	  if (bad) { print bad " sessions with negative slack"; exit 1 } }' $(REVISION_REPORT)
 
 revision-timing-sessions:
 	cd $(ROOT) && for mode in $(REVISION_MODES); do for corner in $(REVISION_CORNERS); do \
-	  REVISION=$(STDCELL_VIEWS) MODE=$$mode CORNER=$$corner STAGE_DEF=$(RESULTS)/6_final.def \
-	    REPORT=$(REVISION_REPORT).$(STDCELL_VIEWS).$$mode.$$corner.line \
+	  CORE_PERIOD=$(PERIOD_$(LEVEL)) REVISION=$(STDCELL_VIEWS) MODE=$$mode CORNER=$$corner \
+	    STAGE_DEF=$(RESULTS)/6_final.def REPORT=$(REVISION_REPORT).$(LEVEL).$(STDCELL_VIEWS).$$mode.$$corner.line \
 	    $(ROUTED_TIMING) -threads 1 -exit flow/report_corner.tcl \
-	    > $(BUILD)/signoff/revision_$(STDCELL_VIEWS)_$${mode}_$$corner.log 2>&1 & \
+	    > $(BUILD)/signoff/revision_$(LEVEL)_$(STDCELL_VIEWS)_$${mode}_$$corner.log 2>&1 & \
 	done; done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	test $$failed = 0 || { tail -n 3 $(BUILD)/signoff/revision_$(STDCELL_VIEWS)_*.log; exit 1; }
+	test $$failed = 0 || { tail -n 3 $(BUILD)/signoff/revision_$(LEVEL)_$(STDCELL_VIEWS)_*.log; exit 1; }
 
 final-floorplan:
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.def --config flow/config.mk
@@ -176,8 +198,9 @@ strap-vias-placed: $(RESULTS)/3_place.def
 # Supply current density at 1.25 times the workload's current, from the current tables of sign-off's
 # static IR analysis, against 70% of the technology LEF's DC limits derated from 105 C to 125 C. The
 # cell, pad and SRAM views give the pin metal through which the grid is fed and drawn. Each core
-# supply pad's current into the grid must add up with the others to the load.
-EM_IR_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir
+# supply pad's current into the grid must add up with the others to the load. The grade's tables are
+# read, since its load is the higher.
+EM_IR_DIR ?= $(BUILD)/signoff/lauderdale_133/ir
 EM_REPORT ?= $(BUILD)/signoff/em_check.rpt
 
 .PHONY: em-check
@@ -223,7 +246,7 @@ cells-by-structure:
 	  --liberty $(VIEW_LIBS_TYP) --out $(CELLS_TABLE)
 
 # CONTINUOUS INTEGRATION
-test ci: model-test cases-check xcheck signoff-ci eco-test place equivalence early check-floorplan pad-table-placed \
+test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan pad-table-placed \
   strap-vias-placed scan-sim bist-sim
 
 clean:

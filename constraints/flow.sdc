@@ -1,11 +1,16 @@
 # CLOCKS
 # Layout sees every mode at once, with test_mode and scan_en left free, so the functional clocks and
 # the scan clock are all defined and the shift paths between domains are timed and repaired on clk_scan.
-create_clock -name clk_core -period 8.695 [get_ports clk]
+# CORE_PERIOD comes from the mode settings of each sign-off level and from the flow: 8.695 ns for
+# the specification at 115 MHz and 7.5 ns for the 133 MHz grade. Every bound below that follows
+# from the core clock is computed from it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk]
 create_clock -name clk_scan -period 40.0 -add [get_ports clk]
 create_clock -name clk_smp -period 31.25 [get_ports smp_clk]
 create_clock -name clk_spi -period 100.0 [get_ports spi_sclk]
-set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond.
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
 set_clock_uncertainty -setup 0.938 [get_clocks clk_smp]
 set_clock_uncertainty -setup 3.0 [get_clocks clk_spi]
@@ -37,19 +42,19 @@ set_load 10.0 [all_outputs]
 
 # CROSSINGS BETWEEN CLOCKS
 # Sample FIFO pointers and data, and the drop count, move from clk_smp to clk_core through Gray codes and two-flop synchronizers, so a bound of one core period keeps the skew between bits under one read clock.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # The soft resets and the FIFO read pointer go from clk_core to clk_smp through synchronizers, bounded by one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # SPI requests and write data are held stable under a toggle handshake that is synchronized on clk_core, bounded by one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 # Read data, status bits and the acknowledge reach clk_spi held stable or through synchronizers, bounded by one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
@@ -69,16 +74,16 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # pull-down gives while the driver is off, so the enable has until bit 6 is sampled on the second rising
 # edge. With the 40 ns and 35 ns port budgets inside this path, 150 ns leaves 75 ns from pin to pin.
 set_max_delay 150.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-# u_cs_sync samples spi_cs_n on clk_core. The 40 ns input budget stays in this path, so 48.695 ns leaves one core period from the pin to the synchronizer.
-set_max_delay 48.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# u_cs_sync samples spi_cs_n on clk_core. The 40 ns input budget stays in this path, so a bound of 40 ns plus one core period leaves one core period from the pin to the synchronizer.
+set_max_delay [expr {40.0 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 # The frame blocking flag on clk_core turns the MISO driver off only after a reset, long before the next frame. The 35 ns output budget stays in this path, so 85 ns leaves 50 ns.
 set_max_delay 85.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports spi_miso]
 
 # STATUS OUTPUTS
-# irq, bist_done and bist_fail change within 12 ns of clk at its pin, so they are timed against the ideal clock and not the tree.
-set_output_delay -clock clk_core -max -3.305 [get_ports {irq bist_done bist_fail}]
+# irq, bist_done and bist_fail change within 12 ns of clk at its pin, so they are timed against the ideal clock and not the tree, with an output delay of one core period less 12 ns.
+set_output_delay -clock clk_core -max [expr {$core_period - 12.0}] [get_ports {irq bist_done bist_fail}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {irq bist_done bist_fail}]
 
 # TESTER PORTS
