@@ -27,7 +27,7 @@ TREE_SLEW_OPTION := -max_slew
 
 # laypnr warns with STA-3438 where an output's -min delay lies above its -max, as for irq, bist_done
 # and bist_fail: the host reads them asynchronously, so they have no hold requirement (-min 0) while
-# their 12 ns clock-to-out gives a -max of -3.305 ns.
+# their 12 ns clock-to-out gives a -max of one core period less 12 ns.
 ALLOWED_WARNINGS := STA-3438
 
 ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makefile \
@@ -63,8 +63,8 @@ floorplan: $(RESULTS)/2_floorplan.def
 FLOW_HOOKS := $(filter-out %/report_stage.tcl %/report_placed.tcl %/report_clocks.tcl \
   %/export_stage.tcl %/export_equivalence.tcl %/congestion_image.tcl %/layout_image.tcl \
   %/handoff_views.tcl %/report_margins.tcl %/report_corner.tcl %/eco_hold.tcl %/eco_hold_pins.tcl \
-  %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl %/eco_edit.tcl \
-  %/eco_image.tcl %/image_note.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
+  %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl \
+  %/image_note.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(FLOW_HOOKS) \
     $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/flow/views.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
@@ -237,7 +237,9 @@ equivalence: $(RESULTS)/$(EQ_STAGE).def
 
 # SIGN-OFF CONSTRAINT CHECK ON THE PLACED DESIGN
 early: $(RESULTS)/3_place.def
-	cd $(LAUDERDALE_ROOT) && signoff run signoff/lauderdale.toml --early $(RESULTS)/3_place.def
+	cd $(LAUDERDALE_ROOT) && for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(RESULTS)/3_place.def --out $(LAUDERDALE_ROOT)/build/signoff/early_$$level \
+	  || exit 1; done
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(RESULTS)/3_place.def
