@@ -25,7 +25,7 @@ The chip has 64 pads, 16 on each side. Signal pads are listed below, supply pads
      - in
      - south
      - \-
-     - core clock, 115 MHz; the scan clock (25 MHz) in test mode
+     - core clock, 115 MHz, or 133 MHz in the 133 MHz grade; the scan clock (25 MHz) in test mode
    * - ``rst_n``
      - in
      - south
@@ -228,6 +228,43 @@ A read that the core has not answered by the 16th rising edge returns 0x0000, an
 write frame ``spi_miso`` is 0 in bytes 2 and 3. Edges after the 32nd are ignored. If ``spi_cs_n``
 was already low two ``clk`` cycles before ``rst_n`` rose, the frame is ignored until ``spi_cs_n``
 rises, and ``spi_miso`` is not driven meanwhile.
+
+Core clock and cycle-counted times
+----------------------------------
+
+The chip comes in two speed grades from one layout: the specification's 115 MHz (``clk`` period
+8.695 ns) and a 133 MHz grade (7.5 ns). Function, registers and port budgets are the same in both.
+Times that the chip counts in core cycles scale with the clock, and a host must take them from
+the grade that it runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Core cycles
+     - At 115 MHz
+     - At 133 MHz
+   * - ``CH_TIMEOUT`` unit
+     - 256
+     - 2.226 us
+     - 1.920 us
+   * - ``CH_TIMEOUT`` at its reset value 0x1000
+     - 1,048,576
+     - 9.12 ms
+     - 7.86 ms
+   * - memory self-test, start to datapath release
+     - 5,124
+     - 44.55 us
+     - 38.43 us
+   * - ``spi_cs_n`` low ahead of the rise of ``rst_n`` that blocks the open frame
+     - 2
+     - 17.39 ns
+     - 15.0 ns
+
+Race outcomes between the sample stream and the core's processing can differ between the grades,
+because the transform and the decoder finish sooner at 133 MHz. A realign that comes after the
+data start at 115 MHz, for example, can come in time at 133 MHz, and the packet then keeps its
+lock.
 
 Register map
 ------------

@@ -52,7 +52,7 @@ Sign-off
 Own checks in the patched copy
 ------------------------------
 
-``xcheck``, ``final-equivalence`` (eqcheck: equivalent, about 25 minutes with the resynthesis'
+``xcheck``, ``final-equivalence`` (the equivalence checker: equivalent, about 25 minutes with the resynthesis'
 stages as hints), ``final-scan-sim`` and ``final-bist-sim`` (pass from an unknown and a random
 start), ``em-check``, ``final-clocks``, ``final-margins`` (clk_core register margin 0.776 ns, as in
 release 1.1), ``revision-timing``, ``final-floorplan`` and ``strap-vias`` passed. ``handoff`` built
