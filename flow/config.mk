@@ -7,6 +7,8 @@ export DESIGN_NAME = lauderdale_chip
 export DESIGN_NICKNAME = lauderdale
 export PLATFORM = ihp-sg13g2
 export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+# The constraints take the core period from CORE_PERIOD, which the Makefile sets to the 133 MHz
+# grade's 7.5 ns, so that one layout serves both sign-off levels.
 
 # LIBRARIES AND CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, on the views of flow/views.mk.
@@ -35,6 +37,8 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_BAND_SHARES = 1 1.15 1
+# Half width, in um, of the square kept free of cells where the spine opens into a band.
+export SPINE_MOUTH = 20
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export CORE_STRAP_PITCH = 134.4
@@ -59,12 +63,16 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_DONT_USE = sg13g2_buf_16
 export CTS_MAX_SLEW = 0.14
-export SRAM_CLOCK_LEAD = 0.8
+# At 0.8 ns the tree built 0.59 ns of lead at the least SRAM in release 1.1 (slow corner), and the
+# grade's read path needs 0.1 ns more; 1.0 ns gave 0.88 ns at placement estimates (run 038).
+export SRAM_CLOCK_LEAD = 1.0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to the grade's register margin of 5% of 7.5 ns, with a little for routing.
+export SETUP_SLACK_MARGIN = 0.4
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -96,3 +96,24 @@ foreach inst $placed {
     [expr {max([$box xMin] - $grow, [$core xMin])}] [expr {max([$box yMin] - $grow, [$core yMin])}] \
     [expr {min([$box xMax] + $grow, [$core xMax])}] [expr {min([$box yMax] + $grow, [$core yMax])}]
 }
+
+# SPINE MOUTHS
+# Where the spine opens into a band beside a macro's pin edge, the band's traffic to and from the
+# spine turns past the macro's corner and its pin escapes, and a TopMetal1 strap's via stack may
+# stand there too. Global placement keeps cells out of a square at each such corner, so that the
+# turns find tracks; in run 038 three vertical edges at bin bank 5's spine corner overflowed.
+set mouth [expr {round($::env(SPINE_MOUTH) * $micron)}]
+foreach inst $placed {
+  set box [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] in {MX FS}}]
+  set edge_y [expr {$pins_up ? [$box yMax] + round($halo * $micron) : [$box yMin] - round($halo * $micron)}]
+  set spine_x [expr {[$box xMin] == [$core xMin] ? [$box xMax] : [$box xMin]}]
+  set x0 [expr {max($spine_x - $mouth, [$core xMin])}]
+  set x1 [expr {min($spine_x + $mouth, [$core xMax])}]
+  set y0 [expr {$pins_up ? $edge_y : $edge_y - $mouth}]
+  set y1 [expr {$pins_up ? $edge_y + $mouth : $edge_y}]
+  if {$y0 < [$core yMin] || $y1 > [$core yMax]} { continue }
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}
+
