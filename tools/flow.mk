@@ -19,8 +19,10 @@ RTL_FILES ?= $(sort $(wildcard $(LAUDERDALE_ROOT)/rtl/*.sv))
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # laypnr builds the latency set on a clock pin into its tree as skew only with this option of its
-# own, which the clock tree hook passes on. The SRAMs' lead rests on it.
-TREE_SKEW_ARGS := -latency_as_skew
+# own, which the clock tree hook passes on. The SRAMs' lead rests on it. Without a bound on skew the
+# tree spends skew on timing: -max_skew 0.12 brought clk_core skew at placement estimates from 0.186
+# to 0.156 ns at slow (run 038).
+TREE_SKEW_ARGS := -latency_as_skew -max_skew 0.12
 
 # laypnr's tree builder takes the slew to aim at (CTS_MAX_SLEW) by an option of its own.
 TREE_SLEW_OPTION := -max_slew
