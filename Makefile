@@ -144,6 +144,28 @@ final-margins-level:
 	    || { tail -5 $(BUILD)/signoff/final_margins_$(LEVEL)_$$mode.log; exit 1; }; \
 	done
 
+# SETUP PATHS BY UNIT
+# Every endpoint of func and bist at the slow corner with less setup slack than 5% of the core
+# period, grouped by path class and by the units that the path starts and ends in. PATHS_PERIOD is
+# the grade's period unless told otherwise.
+PATHS_PERIOD ?= $(PERIOD_lauderdale_133)
+PATHS_DIR = $(BUILD)/signoff/paths_$(PATHS_PERIOD)
+
+.PHONY: final-paths
+
+final-paths:
+	mkdir -p $(PATHS_DIR) && rm -f $(PATHS_DIR)/*
+	cd $(ROOT) && margin=$$(awk 'BEGIN { print 0.05 * $(PATHS_PERIOD) }') && for mode in func bist; do \
+	  CORE_PERIOD=$(PATHS_PERIOD) MODE=$$mode CORNER=slow CHECK=max MARGIN=$$margin \
+	    STAGE_DEF=$(RESULTS)/6_final.def REPORT=$(PATHS_DIR)/$$mode.json \
+	    $(ROUTED_TIMING) -threads 1 -exit flow/report_paths.tcl > $(PATHS_DIR)/$$mode.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	test $$failed = 0 || { tail -n 3 $(PATHS_DIR)/*.log; exit 1; }
+	python3 scripts/timing_by_unit.py $(PATHS_DIR)/func.json $(PATHS_DIR)/bist.json \
+	  --csv $(PATHS_DIR)/paths_by_unit.csv > $(PATHS_DIR)/paths_by_unit.txt
+	cat $(PATHS_DIR)/paths_by_unit.txt
+
 # TIMING UNDER BOTH CELL REVISIONS
 # Worst setup and hold of the final layout in every mode at every corner and at each level's core
 # period, one session each, under the platform's standard-cell revision that the flow and sign-off

@@ -34,3 +34,4 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 034,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),functional ECO edit and finish on the release 1.1 database,0.000,0.000,0.060,,0,0,,,frozen trial 27 added 0 removed 0 moved 91 rerouted; SRAM hold rounds added nothing; ECO sign-off not finished
 035,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),whole ECO sign-off of the run 034 layout with the record written,0.000,0.000,0.060,,0,0,885937,58.5,SIGNOFF FAIL on mutants (same draw and survivors as release 1.1) and equiv (44 multiplier registers undecided against the resynthesized netlist) before their ECO rows; frozen 27 added 0 removed 0 moved 91 rerouted; own equivalence proves the final netlist; new flops clocked 0.10 ns after the release spread (gate moved after this run); 72 min
 036,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),release 1.2 make signoff from a clean clone of ae0f2a2 (release 1.1 rebuilt then the ECO),0.000,0.000,0.060,,0,0,885937,58.5,release 1.1 level SIGNOFF OPEN on its three listed items with final DEF and netlist equal to run 031; ECO level SIGNOFF OPEN on mutants routing electrical and equiv (all listed); frozen 27 added 0 removed 0 moved 92 rerouted; eco-compare within 2%; every own check and hand-off read-back pass in both; 230 min 52 s on a shared machine
+037,RTL 38de10b (33122 cells),release 1.1 final layout timed at the 133 MHz grade (7.5 ns) with sign-off slack clocks sdc constrained and electrical only,-0.383,-4.562,0.060,,,,,,SIGNOFF FAIL on slack with 28 endpoints under 0 at slow in func and bist (demapper 10 block decoder 11 complex multiplier 5 sync tracker 2); margins at 7.5 ns register -0.383 SRAM read 0.307 SRAM inputs 1.883 ns; hold as at 8.695 ns; status outputs 3.09 ns or more; clocks sdc and constrained pass; electrical fails on the spi_miso pad only (not listed for the grade)
