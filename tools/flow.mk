@@ -66,7 +66,7 @@ FLOW_HOOKS := $(filter-out %/report_stage.tcl %/report_placed.tcl %/report_clock
   %/export_stage.tcl %/export_equivalence.tcl %/congestion_image.tcl %/layout_image.tcl \
   %/handoff_views.tcl %/report_margins.tcl %/report_corner.tcl %/eco_hold.tcl %/eco_hold_pins.tcl \
   %/eco_hold_round.tcl %/eco_extract.tcl %/extract_routed.tcl %/views.tcl \
-  %/image_note.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
+  %/image_note.tcl %/report_paths.tcl,$(wildcard $(LAUDERDALE_ROOT)/flow/*.tcl))
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v $(FLOW_HOOKS) \
     $(LAUDERDALE_ROOT)/flow/config.mk $(LAUDERDALE_ROOT)/flow/views.mk $(LAUDERDALE_ROOT)/constraints/flow.sdc
