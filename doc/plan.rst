@@ -532,7 +532,7 @@ Clocks and resets
      - Domain
    * - clk_core
      - ``clk``
-     - 8.695 ns
+     - 8.695 ns, 7.5 ns in the 133 MHz grade
      - everything but the two below
    * - clk_smp
      - ``smp_clk``
@@ -1132,8 +1132,57 @@ lies in band A at the foot of sample bank 2, near (903, 836) um, and the worst V
 between the bin banks of row R4, near (1411, 1701) um. The pads' own current and glitch power are
 left out of both, and the current of the pad ring's I/O supplies is not analysed.
 
+Speed grade
+-----------
+
+Release 1.3 is one layout signed off at two core clocks: the specification's 115 MHz (sign-off
+level ``lauderdale``) and a 133 MHz grade (level ``lauderdale_133``, 7.5 ns). The grade rests on
+sign-off timing at the slow corner, so every part meets it. Pins, pads, function, the 12 SRAMs, the
+8 lanes and the die are release 1.1's, and the RTL carries the release 1.2 holding register.
+
+The constraints take the core period from ``CORE_PERIOD``, which each level's modes set and the
+flow sets to 7.5 ns. The crossing bounds (one core period), the ``rst_n`` bound (two), the
+``spi_cs_n`` bound (40 ns plus one), the status outputs' delay (one period less 12 ns) and the
+setup uncertainty (3%, rounded up to the picosecond) follow from it. Synthesis and every layout
+stage run at 7.5 ns, and the 115 MHz level then has every path 1.195 ns longer than it needs.
+
+Budgets at 7.5 ns, with 0.225 ns of setup uncertainty and 5% OCV at slow:
+
+- Register to register: the margin is 5% of the period, so a path has 7.5 - 0.225 - 0.375 =
+  6.9 ns from clock to setup, against 7.96 ns at 115 MHz. Release 1.1 kept 0.776 ns at 8.695 ns,
+  which is -0.38 ns at 7.5 ns, so its longest paths had to be shortened in the RTL or by the
+  repair at the new clock.
+- SRAM read: the 512x64 macro gives read data 6.42 to 6.73 ns after its clock at slow (0.8 to
+  64 fF, 8 to 595 ps of clock slew), 6.75 to 7.05 ns with the late derate. Release 1.1 spent
+  6.968 ns on its worst read path with the macro's clock 0.590 ns ahead of its read flops at slow
+  (``u_bin_bank3``), a margin of 1.466 ns. At 7.5 ns that path keeps 1.466 - 1.195 + 0.036 =
+  0.307 ns, 0.068 ns under the 0.375 ns margin. The grade therefore needs at least 0.1 ns more
+  effective lead at slow than release 1.1, about 0.69 ns at the least macro, paid from the SRAM
+  inputs (3.042 ns of margin at 115 MHz, 1.883 ns at the grade). The macro's clock gate is built
+  on the branch of its read flops, so that the derate acts on little unshared clock path, its
+  ``A_CLK`` slew is held low, and each ``A_DOUT`` bit drives one flop at the pin.
+- Clock tree: clk_core skew of about 0.15 ns between registers that talk, apart from the SRAM
+  lead, at slow and fast. The clock network keeps release 1.1's energy per cycle: at most 10 mW at
+  115 MHz and 11.6 mW at 133 MHz, and no clock net drives more than 8 pins.
+- Power, IR and EM: about 36 mW in the workload window at 133 MHz, scaled from release 1.1. The
+  static drop scales to about 0.33% and the worst electromigration shares to about 48% (a cell
+  pin) and 30.5% (a grid wire). ``make em-check`` reads the grade's current tables, the higher
+  load.
+- Area: the die stays. Cell area may grow by at most about 12.9% (884,770 to about 999,000 um2),
+  measured at the first placement, where utilization after layout reaches the floorplan check's
+  61% bar.
+
+The bench keeps its twelve runs. The grade's level names its own design description
+(design_133.json, ``clk`` at 7.5 ns), so its runs, gate-level runs and power workload run at
+7.5 ns, while the specification's run at 8.695 ns. The holding register's test is an extra bench
+at both levels.
+
 Release 1.2 ECO
 ---------------
+
+Release 1.3 carries this change in the RTL (section Speed grade). The ECO's patches, scripts and
+sign-off configuration stay with release 1.2's tag, from which make rebuilds it.
+
 
 Release 1.2 changes one register behaviour on the routed release 1.1 database: a served read of
 ``PASS_CYCLES_LO`` takes bits 31 to 16 of the pass cycle counter into a 16-bit holding register,

@@ -37,7 +37,8 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_BAND_SHARES = 1 1.15 1
-# Half width, in um, of the square kept free of cells where the spine opens into a band.
+# Depth into the band, and half width along it, in um, of the box kept free of cells where the spine
+# opens into a band.
 export SPINE_MOUTH = 20
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl

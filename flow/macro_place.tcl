@@ -100,7 +100,7 @@ foreach inst $placed {
 # SPINE MOUTHS
 # Where the spine opens into a band beside a macro's pin edge, the band's traffic to and from the
 # spine turns past the macro's corner and its pin escapes, and a TopMetal1 strap's via stack may
-# stand there too. Global placement keeps cells out of a square at each such corner, so that the
+# stand there too. Global placement keeps cells out of a box at each such corner, so that the
 # turns find tracks; in run 038 three vertical edges at bin bank 5's spine corner overflowed.
 set mouth [expr {round($::env(SPINE_MOUTH) * $micron)}]
 foreach inst $placed {

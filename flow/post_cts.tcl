@@ -44,11 +44,31 @@ proc mean_shift_arrival {clock} {
 set block [ord::get_db_block]
 set core_mean [mean_shift_arrival clk_core]
 
+# A net behind a clock gate carries clk_scan in shift only while scan_en opens the gate, so it must
+# never feed a test clock mux: the domain would be clocked through another bank's gate in capture.
+# In run 040 the sample mux was fed from a bin store gate's tree. The walk goes up through buffers
+# and inverters to the first cell that is neither.
+proc behind_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} { return 1 }
+    if {![string match {sg13g2_[bi][un][fv]_*} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+}
+
 set tree_nets {}
 foreach net [$block getNets] {
   # A net that already drives eight pins would break the fanout limit of 8 with the mux added, and
   # a net into an SRAM's clock gate would lose the SRAM part of its lead to the mux's wire.
   if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} { continue }
+  if {[behind_gate $net]} { continue }
   set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
   if {[lsearch -glob $masters sg13g2_slgcp_*] >= 0} { continue }
   foreach iterm [$net getITerms] {

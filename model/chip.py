@@ -17,7 +17,7 @@ LANES = 8
 
 PASS_CYCLES_LO = 0x10
 PASS_CYCLES_HI = 0x11
-RELEASES = ("1.1", "1.2")
+RELEASES = ("1.1", "1.2", "1.3")
 
 
 @dataclass
@@ -68,12 +68,12 @@ def pass_cycles(words, passes, lanes=LANES):
 class PassCycleRegisters:
     """PASS_CYCLES_LO and PASS_CYCLES_HI as the host reads them.
 
-    Release 1.2 copies bits 31 to 16 of the counter into a holding register at every served LO
-    read, and a HI read returns the holding register, so LO then HI is one sample. Release 1.1
+    Releases 1.2 and 1.3 copy bits 31 to 16 of the counter into a holding register at every served
+    LO read, and a HI read returns the holding register, so LO then HI is one sample. Release 1.1
     reads both halves live.
     """
 
-    def __init__(self, release="1.2"):
+    def __init__(self, release="1.3"):
         if release not in RELEASES:
             raise ValueError("release %s is not one of %s" % (release, ", ".join(RELEASES)))
         self.release = release
@@ -131,7 +131,7 @@ class WindowEvent:
 class Chip:
     """Transaction-level model: port words in, result-buffer words and counters out."""
 
-    def __init__(self, configs, timing=None, options=None, release="1.2"):
+    def __init__(self, configs, timing=None, options=None, release="1.3"):
         self.configs = dict(configs)
         self.timing = timing or Timing()
         self.options = options or {}
