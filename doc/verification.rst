@@ -458,6 +458,13 @@ cause. In run 036 ``test=reset_stopped`` failed again on the check's own mutant 
 mutant on, built by sign-off 1.6d.
 The holding register itself is in no mutant of the draw.
 
+Release 1.3 carries the holding register in its RTL, and ``test=pass_hold`` is an extra bench run
+at both sign-off levels (tb/pass_hold_tb.sv). The patched copy, ``make eco-source`` and ``make
+eco-test`` stay with release 1.2's tag, as do the rows below that name them. At 7.5 ns the locked
+bench's ``test=meet`` fails on its last case, a realign that the faster transform no longer
+makes late (interface note, section Core clock and cycle-counted times); the grade's level lists
+that run.
+
 Equivalence of the ECO's final netlist is proved by the project's own check against the patched
 RTL (``make final-equivalence`` in the copy). Sign-off's equiv compares it with the resynthesized
 patched netlist, whose multipliers are built otherwise than the release's cells that the layout
@@ -545,12 +552,12 @@ report of the run existed (integration notes, section Hand-off views).
      - ``smp_por_stage: test=interleave passes on the mutant, which it must catch``,
        ``prior_addr_bit8: no seed changed prior_write, so no run reached the mutant`` and
        ``the control gave the same output changes``, ending ``MUTANT COMPARE FAIL: 4 errors``
-   * - holding register test of the patched bench (``make eco-test``)
+   * - holding register test of the patched bench (``make eco-test``, at release 1.2's tag)
      - the release 1.1 RTL, and a copy of the patched RTL whose holding register is cleared by
        ``rst_n`` instead of the datapath reset
      - ``PASS_CYCLES_HI reads 0001, expected 0000``, ``BENCH FAIL: 3 errors in pass_hold``; the
        copy fails at the first HI read after a core reset (run 034)
-   * - ECO patch derivation (``scripts/eco_patch.py``)
+   * - ECO patch derivation (``scripts/eco_patch.py``, at release 1.2's tag)
      - the release's own synthesized netlist given as the patched one, which has no holding
        register
      - ``No cell of the patched netlist matches u_core.u_register_file.pass_cycles_hold*``, exit 1
