@@ -35,3 +35,7 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 035,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),whole ECO sign-off of the run 034 layout with the record written,0.000,0.000,0.060,,0,0,885937,58.5,SIGNOFF FAIL on mutants (same draw and survivors as release 1.1) and equiv (44 multiplier registers undecided against the resynthesized netlist) before their ECO rows; frozen 27 added 0 removed 0 moved 91 rerouted; own equivalence proves the final netlist; new flops clocked 0.10 ns after the release spread (gate moved after this run); 72 min
 036,RTL 38de10b with eco/ patches (release 1.1 layout + 27 cells),release 1.2 make signoff from a clean clone of ae0f2a2 (release 1.1 rebuilt then the ECO),0.000,0.000,0.060,,0,0,885937,58.5,release 1.1 level SIGNOFF OPEN on its three listed items with final DEF and netlist equal to run 031; ECO level SIGNOFF OPEN on mutants routing electrical and equiv (all listed); frozen 27 added 0 removed 0 moved 92 rerouted; eco-compare within 2%; every own check and hand-off read-back pass in both; 230 min 52 s on a shared machine
 037,RTL 38de10b (33122 cells),release 1.1 final layout timed at the 133 MHz grade (7.5 ns) with sign-off slack clocks sdc constrained and electrical only,-0.383,-4.562,0.060,,,,,,SIGNOFF FAIL on slack with 28 endpoints under 0 at slow in func and bist (demapper 10 block decoder 11 complex multiplier 5 sync tracker 2); margins at 7.5 ns register -0.383 SRAM read 0.307 SRAM inputs 1.883 ns; hold as at 8.695 ns; status outputs 3.09 ns or more; clocks sdc and constrained pass; electrical fails on the spi_miso pad only (not listed for the grade)
+038,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),synthesis at 7.5 ns then clock tree and global route trials on one placement,0.000,0.000,0.100,,0,,828181,57.2,trials base a b c d: skew bound 0.12 ns took clk_core skew at estimates from 0.186 to 0.156 ns; lead aimed at 1.0 ns gave 0.88 to 0.91 ns at slow against 0.59 in release 1.1; soft blockages at the spine mouths took global route overflow from 3 edges to none; no clk_core endpoint under 0.45 ns at global route
+039,RTL of release 1.1 with the holding register,bench time traced in the simulator (callgrind on test=sf7),,,,,,,,,16.14 G instructions: the locked bench's variable delays force zero-delay scheduling (-15.6% without it) and its pins.irq assignment adds an act pass each clk edge (-13.2%); 287 gated clocks leave 4.99 G; no project-side fix; listed
+040,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),trial d to the finished layout; sign-off of both levels stopped early,0.000,0.000,0.074,,0,0,885962,58.5,margins at 7.5 ns register 0.639 SRAM read 0.927 ns; slack 63 of 63 at both levels; equiv failed: the sample test clock mux was fed from a bin store gate's tree (fixed in 6b31120)
+041,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),layout at 7.5 ns with the test mux fix; whole sign-off at both levels with the record written,0.000,0.000,0.071,,0,0,888541,58.5,lauderdale SIGNOFF OPEN on release 1.1's three listed items; lauderdale_133 FAIL on test=meet's consequences (gatesim coverage mutants; listed after the run); margins at 7.5 ns register 0.584 SRAM read 0.917 ns; lead 0.905 ns slow; skew 0.241 ns slow (missed); power 31.12 and 33.86 mW; clock 9.07 and 10.33 mW; IR 0.35 and 0.39%; every own check passes

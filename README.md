@@ -3,7 +3,8 @@
 Lauderdale-CSD is a four-channel iterative soft-decision chirp-spread-spectrum demodulator for
 LPWAN gateways, in IHP SG13G2 with its own 64-pad ring. It takes channelized complex samples of four
 channels at up to 500 kHz on a 32 MHz sample port, finds packets at spreading factors 7 to 9, decodes
-them in up to four demapper and soft Hamming decoder passes on its 115 MHz core clock, and leaves the
+them in up to four demapper and soft Hamming decoder passes on its 115 MHz core clock (133 MHz in the
+faster grade), and leaves the
 payloads in a result buffer that the host reads over a 10 MHz SPI port. Twelve SRAM macros hold the
 sample windows, the bin metrics of whole packets, the decoder's priors and the results.
 
@@ -15,83 +16,97 @@ engine green, packet finder yellow, packet decoder cyan, register file, SPI slav
 magenta, sample front end red. The power grid alone is drawn in the design plan, section Power
 grid. The stream adds the kit's seal ring and the fill.
 
+## Release 1.3, in progress on the main branch
+
+Release 1.3 is a new tapeout of the same chip: the release 1.2 holding register written into the
+RTL, and one layout closed so that it meets the specification at 115 MHz (sign-off level
+`lauderdale`) and a 133 MHz grade (level `lauderdale_133`, 7.5 ns), with the same pins, pads,
+function, 12 SRAMs, 8 lanes and die. signoff/common.toml holds the settings that both levels share.
+Each level's file holds its locked limits, its modes with the core period (`CORE_PERIOD`) and its
+power window, and the grade's names design_133.json, so that its bench, gate-level runs and
+workload run at 7.5 ns. Every SDC bound that follows from the core clock is computed from the
+period. Synthesis and every layout stage run at 7.5 ns, with setup repaired to a 0.4 ns margin, the
+SRAM clock lead aimed at 1.0 ns and the tree's skew bounded (the design plan, section Speed grade).
+
+The release 1.1 layout timed at 7.5 ns missed setup by 0.383 ns on 28 endpoints in four units
+(run 037). The layout built at 7.5 ns met every margin of both levels with no RTL change (runs 040
+and 041). Run 041 is the current layout, built from commit 6b31120's flow in a build of our own,
+not yet from a clean clone, and judged by the whole sign-off run at both levels:
+
+![Layout of run 041](doc/images/final_run041.png)
+
+The picture is run 041's final layout without its wiring, coloured by unit as the one above (made
+by `make layout-image` from its final DEF). Its sign-off ended:
+
+    SIGNOFF OPEN lauderdale (not signed off): 26 passed; open: mutants, routing, electrical;
+      not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL lauderdale_133 (not signed off): 23 passed; failed: coverage, mutants, gatesim;
+      open: bench, routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The specification's level is open on release 1.1's three listed items alone. The grade's three
+failed checks all stem from the locked bench's `test=meet` at 7.5 ns (below): the gate-level runs
+of that test fail as the RTL run does, and coverage and the mutation check cannot run while one
+run fails. Their rows were listed after this run.
+
+| Target | Specification (115 MHz) | Grade (133 MHz) | Run 041 at 115 / 133 MHz | Release 1.2 (release 1.1's layout, run 036) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup, slow corner, 5% OCV, 3% uncertainty | met in func, shift and bist at every corner | the same at 7.5 ns | met at both (63 of 63 items) | met at 115 MHz; at 7.5 ns -0.383 ns on 28 endpoints (run 037) | sign-off slack |
+| clk_core register margin | at least 0.435 ns | at least 0.375 ns | 1.743 / 0.584 ns | 0.776 / -0.383 ns | `make final-margins` |
+| SRAM read margin | kept | at least 0.375 ns | 2.076 / 0.917 ns | 1.466 / 0.307 ns | `make final-margins` |
+| SRAM inputs | kept | | 2.627 / 1.468 ns | 3.042 / 1.883 ns | `make final-margins` |
+| Least SRAM clock lead | | at least 0.1 ns above release 1.1 at slow | 0.905 ns slow, 0.379 ns fast | 0.590 ns slow, 0.216 ns fast | `make final-clocks` |
+| Hold | positive at slow and fast; SRAM inputs at least 0.120 ns at fast | the same | worst +0.071 ns (+0.043 ns under the kit's later cell views); every SRAM input at least 0.120 ns after one round of 22 cells | +0.060 ns (+0.038 ns) | sign-off slack, `make revision-timing`, hold rounds |
+| clk_core skew | kept (0.257 ns) | about 0.15 ns | 0.241 ns slow, 0.122 ns fast (missed at the grade) | 0.257 ns, 0.103 ns | `make final-clocks` |
+| Clock network power | at most 10 mW | at most 11.6 mW | 9.07 / 10.33 mW, 2,019 tree buffers | 9.10 mW | sign-off power |
+| Power in the workload window | at most 50 mW | | 31.12 / 33.86 mW (above release 1.1 at 115 MHz) | 30.88 mW | sign-off power |
+| IR drop at the workload | at most 1.6% | at most 1.6% | 0.35% / 0.39% (above release 1.1 at 115 MHz) | 0.28% | sign-off ir |
+| Electromigration at 1.25 x the grade's load | under 70% | under 70% | at the grade's load: cell pin 48.2%, grid wire 32.5%, via 16.7%, pad connection 6.2% of the derated limit | 41.1% cell pin, 26.4% wire | `make em-check` |
+| Cell area | | at most about 999,000 um2 at the first placement | 828,181 um2 at the first placement, 888,541 um2 final | 884,770 um2 final | placement, sign-off placement |
+| Utilization | at most 61% after layout (floorplan check) | | 58.5% | 58.4% | `make final-floorplan` |
+| Routing | no overflow, 0 router markers, Metal1 to Metal5 | | no global route overflow, 0 markers; the 40 bond-pad port pins on TopMetal2 (listed) | the same | `make grt`, sign-off routing |
+| DRC, LVS | clean, with seal ring and fill | | 0 markers, density met; LVS clean (both levels) | clean | sign-off drc, lvs |
+| Scan | six chains balanced within one flop | | 1,390 and 1,391 flops; shift passes on the final netlist | 1,388 and 1,389 | `make final-scan-sim` |
+| Memory BIST | at 115 MHz | at 133 MHz | passes on the final netlist | passes | `make final-bist-sim`, sign-off gatesim |
+| Equivalence | final netlist equal to the RTL | | equivalent (own check and sign-off's equiv) | equivalent at 1.1, 44 registers undecided at the ECO (listed) | `make final-equivalence`, sign-off equiv |
+| Bench | twelve runs pass | twelve runs at 7.5 ns | 17 of 17 at 115 MHz (366 s of CPU); at 7.5 ns `test=meet` fails on its last case (listed) | 17 of 17 | sign-off bench |
+| Port skew | within 3% of the period | | 1.117 ns in shift (1.2 ns allowed; above release 1.1) | 0.667 ns | sign-off clocks |
+| Prior loop, demapper pass | at most 30 cycles; 64 cycles per SF9 symbol | | 23 cycles; 63.96 cycles | 23; 63.96 | bench |
+| Mutants | 26 of 30, 14 of 20 | | 25 of 30, 16 of 20 (listed); not run at the grade | 25 of 30, 16 of 20 (listed) | sign-off mutants |
+
+What is open in release 1.3 so far:
+
+- At both levels, release 1.1's items with their causes: `routing:top_layer` (the 40 bond-pad
+  port pins), `electrical:capacitance` (the `spi_miso` pad's 10.25 pF) and `mutants:all`.
+- At the grade, `bench:run/test=meet`: the locked bench's last case in that run expects a realign
+  to come too late, which it does at 8.695 ns; at 7.5 ns the transform finishes sooner and the
+  chip keeps the lock. The chip's outcome follows from its clock, so no design change can meet the
+  bench at both periods. The same run fails in the grade's gate-level runs, and coverage and the mutation check
+  cannot run at the grade while it fails; the specification's level runs both on the same RTL.
+- clk_core skew of 0.241 ns at slow against about 0.15 ns, with every margin met.
+- At 115 MHz four release 1.1 figures are not yet kept: power 31.12 mW (30.88), IR drop 0.35%
+  (0.28%), port skew in shift 1.117 ns (0.667 ns) and cell area 888,541 um2 (884,770), all within
+  their limits. The layout is repaired at 7.5 ns, which upsizes cells, and the deeper tree with the
+  larger SRAM lead moves the port registers' clocks.
+- No clean-clone `make signoff`, no hand-off views and no layout picture of release 1.3 yet; the
+  picture above is release 1.1's.
+- The project's rows: the cell count and the bench time. Run 039 traced the bench time to the
+  locked bench's variable delays, which make the simulator schedule for zero delays, to its
+  continuous assignment of `pins.irq`, and to the 287 gated clocks; the first two lie outside the
+  project's files.
+
+
 ## Release 1.2
 
 Release 1.2 is commit ae0f2a2 (tag `release-1.2`). It makes `PASS_CYCLES_HI` return the upper half
 of the pass cycle counter taken by the last served `PASS_CYCLES_LO` read, so that a host that reads
-LO and then HI during a decode gets one sample of the counter (the interface note, section Register
-map; release 1.1 returns the live upper half). The change is an ECO on the routed release 1.1
-database, which the same commit rebuilds unchanged: eco/ holds the RTL and bench patches, and `make
-eco-source eco-final` applies them to a copy of the sources, resynthesizes the copy with the
-release's script, copies the 16-bit holding register, its clock gate and its enable logic into the
-routed layout, moves the 16 read multiplexer pins that took the counter's upper half to the holding
-register, routes the changed nets incrementally and finishes the layout in build/eco (the design
-plan, section Release 1.2 ECO). `make eco-signoff` runs the ECO's sign-off configuration
-(signoff/lauderdale_eco.toml: the same locked limits, a frozen table against the release 1.1 layout
-and goals on the ECO's size) and every own check in the patched copy, then compares its figures
-with release 1.1's (`make eco-compare`). `make eco-test` (in CI) runs the new bench test on the
-patched copy; it fails on the release 1.1 RTL (run 034).
-
-![ECO close-up](doc/images/eco_closeup.png)
-
-The close-up is the ECO's final layout around the register file (run 036): the 27 added cells in
-green, the read multiplexer cells whose input pins moved in cyan, and the wiring of the 77 nets on the
-added cells, in an area of 190 by 218 um (generated by `make eco-image`).
-
-From a clean clone of the release commit with an empty build folder and an empty HOME, `make
-signoff` ended with exit status 0 after 230 minutes 52 seconds, on a machine shared with CI and an
-equivalence probe for part of the time (run 036). It first rebuilt release 1.1, whose final DEF,
-final netlist and synthesized netlist came out byte for byte those of run 031, and judged it
-(SIGNOFF OPEN on its three listed items, lock and record checks passed); then it built the ECO,
-judged it and ran every own check and the hand-off read-back in the patched copy:
-
-    SIGNOFF OPEN lauderdale_eco (not signed off): 26 passed; open: mutants, equiv, routing, electrical;
-      not applicable: lock, rebuilt, levels, faults
-
-Release 1.2 is **not signed off**. It is open on release 1.1's three items with the same causes, and
-on one item that release 1.1 does not have, `lauderdale_eco:equiv:registers` (below).
-
-| Target | Specification or ECO goal | Release 1.2 (run 036) | Release 1.1 (runs 031, 032) | Source |
-| --- | --- | --- | --- | --- |
-| ECO size | goals: at most 40 cells added, none removed or moved, at most 120 nets rerouted | 27 added, 0 removed, 0 resized, 0 moved, 92 nets rerouted; ports, pins, outline, placement, clock tree, TopMetal1 and TopMetal2 as release 1.1 | - | sign-off frozen, goals |
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | setup met in func, shift and bist at every corner (worst 0.000 ns, a lockup latch borrowing) | the same | sign-off slack |
-| Register margin | at least 0.435 ns, clk_core at slow | 0.776 ns; SRAM read 1.466 ns, SRAM inputs 3.042 ns | 0.776; 1.466; 3.042 ns | `make final-margins` |
-| Hold | positive; SRAM inputs at least 0.120 ns at fast | worst +0.060 ns; every SRAM input at least 0.120 ns, no hold cell added | +0.060 ns; 138 hold cells in two rounds | sign-off slack, ECO rounds |
-| Hold under the kit's later cell Liberty | positive | +0.038 ns | +0.038 ns | `make revision-timing` |
-| clk_core arrival at slow | new flops within release 1.1's spread | new flops 2.514 to 2.522 ns; all registers 2.310 to 2.568 ns, skew 0.257 ns | 2.310 to 2.567 ns, skew 0.257 ns | `make final-clocks`, query on the final layout |
-| Fanout | at most 8 | met | met | sign-off electrical |
-| Port skew | within 3% of the period | 0.667 ns in shift | 0.667 ns | sign-off clocks |
-| Power in the workload window | at most 50 mW, within 2% of release 1.1 | 30.89 mW (+0.02%) | 30.88 mW | sign-off power, `make eco-compare` |
-| Clock network power | at most 10 mW, within 2% | 9.11 mW (+0.07%) | 9.10 mW | sign-off power, `make eco-compare` |
-| IR drop | 2% at 1.25 x peak, within 2% of release 1.1 | 0.28% (+0.00%) | 0.28% | sign-off ir, `make eco-compare` |
-| Electromigration | under 70% of the DC limit, within 2% | every share unchanged (worst cell pin 41.1%, wire 26.4%) | 41.1%, 26.4% | `make em-check`, `make eco-compare` |
-| Cell area, utilization | within 2% of release 1.1 | 885,937 um2 (+0.13%), 58.5% | 884,770 um2, 58.4% | sign-off placement |
-| Routing | Metal1 to Metal5, no overflow, 0 router markers | incremental route on Metal2 to Metal5, 0 markers; the 40 bond-pad port pins on TopMetal2 (listed) | the same (listed) | sign-off routing, `make final-floorplan` |
-| DRC, LVS | clean with seal ring and fill | clean | clean | sign-off drc, lvs |
-| Scan | the 16 flops on the register file's chain | chain 5 of 1,405 flops (1,389 + 16), no lockup latch added; shift passes on the final netlist | 1,388 or 1,389 flops a chain | `make final-scan-sim` |
-| Bench | the new test fails on release 1.1 and passes on 1.2 | 17 of 17 with `test=pass_hold`; fails on the release 1.1 RTL (run 034) | 17 of 17 | sign-off bench, `make eco-test` |
-| Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 16 of 20, the same survivors as release 1.1 (listed) | 25 of 30, 16 of 20 at this commit (14 of 20 in runs 031, 032) | sign-off mutants, `make mutant-compare` |
-| Equivalence | final netlist equal to the RTL | own check: equivalent to the patched RTL; sign-off's equiv: 44 of 8,357 registers undecided against the resynthesized netlist (listed) | equivalent | `make final-equivalence`, sign-off equiv |
-
-What is open in release 1.2, each in signoff/pending under `lauderdale_eco`:
-
-- `routing:top_layer`, `electrical:capacitance` and `mutants:all`, with release 1.1's causes: the
-  ECO leaves the pad ring, the ports and the mutation draw's survivors as they were.
-- `equiv:registers` (a 'tool:' row), new in release 1.2 and a miss against the aim of no open item
-  beyond release 1.1's: sign-off's equiv compares the ECO's final netlist with the patched RTL as
-  resynthesized by the release's script, and it leaves 44 product registers of the complex
-  multiplier (`re_im` and `im_im`, bits 6 to 27) undecided. The ECO keeps release 1.1's multiplier
-  cells, and the release's synthesis builds the multipliers of any changed text differently; built
-  following the release's recorded operator choices it gave the same netlist byte for byte. Given
-  ten times the patience in a probe of run 036, the check still left 35 of the 44 undecided. The
-  project's own equivalence check proves the ECO's whole final netlist equal to the patched RTL
-  (`make final-equivalence` in the patched copy), and sign-off's rtl check passes on it.
-
-Sign-off's lock check has nothing to compare in the patched copy, which has no lock beside it;
-`make eco-source` stands in and fails unless the copy's limits, bench and test files are the
-release's byte for byte. The holding register is in no mutant of the draw, so the mutation check
-says nothing about `test=pass_hold`.
+LO and then HI during a decode gets one sample of the counter. The change was an ECO on the routed
+release 1.1 database: the tag holds the RTL and bench patches in eco/, the ECO's scripts and its
+sign-off configuration (`lauderdale_eco`), and `make signoff` in a clean clone of the tag rebuilds
+release 1.1 byte for byte, applies the ECO and judges both (run 036, 230 minutes 52 seconds). Both
+levels ended SIGNOFF OPEN: release 1.1's three listed items, and at the ECO level also
+`equiv:registers`, 44 multiplier product registers that sign-off's equivalence check left undecided
+against the resynthesized patched RTL, which the own equivalence check proved. Release 1.2 is
+**not signed off**. Its figures are release 1.1's within 0.13% (run 036's record).
 
 ## Release 1.1
 
@@ -167,22 +182,20 @@ items (func, shift and bist at slow, typical and fast) names the one pin `u_pad_
 
 ## Earlier releases
 
-Release 1.1 alone is built from a clean clone of its tag `release-1.1` by `make signoff` (run 032);
-the release 1.2 commit rebuilds it byte for byte as the first half of its own `make signoff`.
-Release 1.0.1 is commit e5caccf (tag `release-1.0.1`) and release 1.0 is commit 163bf85 (tag
-`release-1.0`). Each is built from a clean clone of its commit by `make signoff` (run 022 took 75
-minutes for release 1.0.1). Each is judged against the locked limits of its own commit: built in a
-folder with no lock beside it, each gives its own release verdict (SIGNOFF OPEN on two listed
-items). Built beside the release 1.1 lock, its lock check fails on the outline alone, since its
-2,898 um die exceeds the 7,942,000 um2 that the 1.1 freeze locked. Run 022 records the release
-1.0.1 build and run 017 the release 1.0 build.
+Each release is built from a clean clone of its tag by `make signoff`: release 1.2 (tag
+`release-1.2`, commit ae0f2a2, run 036), release 1.1 (`release-1.1`, 3bbe90a, run 032), release
+1.0.1 (`release-1.0.1`, e5caccf, run 022) and release 1.0 (`release-1.0`, 163bf85, run 017). Each
+is judged against the locked limits of its own commit, so it is built in a folder with no lock
+beside it. Releases 1.0 and 1.0.1 then give their own verdict (SIGNOFF OPEN on two listed items);
+beside the current lock their lock check fails on the outline alone, since their 2,898 um die
+exceeds the 7,942,000 um2 that the 1.1 freeze locked. Releases 1.1 and 1.2 lack the grade's limits
+file, which the current lock also holds.
 
 ## Own checks
 
 Sign-off judges everything it measures. The project's own scripts cover the rest, and
-`make signoff` runs them after it on the final netlist and layout, for release 1.1 and again in the
-patched copy on the ECO's final netlist and layout (results of the ECO in run 036 and in the release
-1.2 table above):
+`make signoff` runs them after it on the final netlist and layout, the timing reports at both core
+periods. The results below are release 1.1's; those of release 1.3 so far are in its section above:
 
 | Check | Target | Result (run 031) |
 | --- | --- | --- |
@@ -209,7 +222,6 @@ Each check was seen to fail once on a bad input (the verification note, section 
 | Folder | Contents |
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file; `lauderdale_chip` (pads) and `lauderdale_core` |
-| eco/ | the release 1.2 patches of the RTL and of the bench, which make applies to a copy of the sources |
 | tb/ | the chip testbench (twelve runs), the four-state check and the netlist benches |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated bench cases (samples, configuration, expected records) |
@@ -217,7 +229,7 @@ Each check was seen to fail once on a bad input (the verification note, section 
 | flow/ | the cell and macro views of every step (`views.mk`), floorplan, pad ring, macro, power-grid, scan, hold ECO, report, finish and hand-off scripts, in OpenROAD Tcl and KLayout Python |
 | scripts/ | the floorplan and scan target check, the scan chain tracer, the electromigration check, the pad table and the pad survey, the SRAM strap via count, the global route overflow, the hand-off checks and the mutant comparison |
 | views/ | behavioural models of the pad cells and the bond pad's views, for sign-off |
-| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| signoff/ | sign-off configuration: the settings that both levels share (common.toml), each level's file with its locked limits (lauderdale, the specification at 115 MHz; lauderdale_133, the 133 MHz grade), and the list of open items |
 | doc/ | the design plan (doc/plan.rst), the interface specification (doc/interface.rst), the integration notes for board, package and host (doc/integration.rst), the design review and the verification note |
 | runs/ | run table, run records and the sign-off record (runs/signoff.csv) |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools |
@@ -234,27 +246,25 @@ The test command, which CI runs from a clean checkout through `.ci/run`, is:
     make ci
 
 It runs the model's self-tests, checks that the committed cases equal the generator's output,
-runs the four-state check and `signoff run --only lock,design,bench,coverage,mutants`,
-synthesizes and places the chip, proves the placed netlist equal to the RTL, runs sign-off's early
-constraint checks on the placed DEF, holds the placement to the floorplan and scan targets and the
-pad ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift
-and the memory self-test on the placed netlist, and `make eco-test` runs the release 1.2 bench test
-on the patched copy. On a clean clone of commit 588e4ef, with nothing else running, it took 35
-minutes 47 seconds, 28 minutes of it the mutation check, whose extra bench gained the two control
-tests of run 033 (17 minutes 42 seconds for commit 7780541 before them).
+runs the four-state check, `signoff run --only lock,design,bench,coverage,mutants` at the
+specification's level and `--only lock,design,bench` at the grade's, synthesizes and places the
+chip at 7.5 ns, proves the placed netlist equal to the RTL, runs sign-off's early constraint checks
+at both levels on the placed DEF, holds the placement to the floorplan and scan targets and the pad
+ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift and
+the memory self-test on the placed netlist. CI_TIME_PLACEHOLDER
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
-the finished stream with seal ring and fill, the whole sign-off run, the own checks above and the
-hand-off views (`make handoff`: GDS, abstract LEF, netlists, SPEF and Liberty at each corner, and
-the constraints, each read back, described in the integration notes, section Hand-off views). Its sign-off run
-compares the main figures with runs/signoff.csv (the record check). It then builds and judges the
-release 1.2 ECO (`make eco-source eco-final eco-signoff`), with its own checks, hand-off views and
-comparison with release 1.1 in build/eco.
+the finished stream with seal ring and fill, the whole sign-off run at both levels, the own checks
+above and the hand-off views (`make handoff`: GDS, abstract LEF, netlists, SPEF and Liberty at each
+corner, and the constraints, each read back, described in the integration notes, section Hand-off
+views). Each level's sign-off run compares its main figures with its rows of runs/signoff.csv (the
+record check). The constraints take the core period from `CORE_PERIOD`, which the Makefile sets to
+the grade's 7.5 ns for the flow and which each level's modes set for sign-off.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make eco` (the hold ECO at the
-SRAM inputs), `make final`, `make finish-gds`, `make handoff`, `make final-margins`, `make pad-table`,
-`make layout-image`, `make bench`, `make xcheck`, `make revision-timing`, `make strap-vias`,
-`make handoff-check`, `make mutant-compare`, `make eco-source`, `make eco-edit`, `make eco-final`,
-`make eco-signoff`, `make eco-compare`, `make eco-test`, `make eco-image`.
+SRAM inputs), `make final`, `make finish-gds`, `make handoff`, `make final-margins`, `make final-paths`
+(endpoints under 5% of the period by class and unit), `make pad-table`, `make layout-image`,
+`make bench` (one level, `CONFIG=signoff/lauderdale_133.toml` for the grade), `make xcheck`,
+`make revision-timing`, `make strap-vias`, `make handoff-check`, `make mutant-compare`.
 
 Build results go to `build/`, which may be a link to a cache folder.
