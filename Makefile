@@ -86,13 +86,27 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 # SIGN-OFF
 # Every result from the sources to the finished stream, then the sign-off command at both levels and
 # the project's own checks: the four-state check of the RTL, and the rest on the final netlist and
-# layout, the timing reports at both core periods. Each check runs even when an earlier one fails,
-# and the target fails if any did.
-SIGNOFF_CHECKS := $(addprefix signoff-run-,$(LEVELS)) xcheck final-equivalence final-scan-sim final-bist-sim \
-  em-check final-clocks final-margins revision-timing final-floorplan strap-vias handoff
+# layout, the timing reports at both core periods. The two levels run side by side in the background
+# with SIGNOFF_CORES each, and the own checks meanwhile; the electromigration check reads the grade's
+# current tables and the hand-off check each level's report, so they come after. Each check runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CORES ?= 6
+SIGNOFF_CHECKS := xcheck final-equivalence final-scan-sim final-bist-sim final-clocks final-margins \
+  revision-timing final-floorplan strap-vias handoff-views
+SIGNOFF_AFTER := em-check handoff-check
 
 signoff: $(RESULTS)/6_final.gds
-	failed=""; for check in $(SIGNOFF_CHECKS); do \
+	mkdir -p $(BUILD)/signoff
+	failed=""; pids=""; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-run-$$level SIGNOFF_ARGS="$(SIGNOFF_ARGS) -j $(SIGNOFF_CORES)" \
+	    > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!:$$level"; done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed signoff-run-$${entry#*:}"; \
+	  tail -n 3 $(BUILD)/signoff/$${entry#*:}.log; done; \
+	for check in $(SIGNOFF_AFTER); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

@@ -369,8 +369,8 @@ Release 1.3
 
 Release 1.3 is a new tapeout of the same chip with the release 1.2 register change in the RTL,
 closed so that one layout meets the specification at 115 MHz and a 133 MHz grade (plan, section
-Speed grade). Rows 1 to 8 are the findings of the job's plan review, each with the test or run that
-covers it.
+Speed grade). Rows 26 to 33 are the findings of the job's plan review, numbered as there, each with
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +381,7 @@ covers it.
      - Severity
      - Fix
      - Covered by
-   * - 1
+   * - 26
      - The SRAM read budget assumed no clock lead and the macro's delay at low slew. Release 1.1
        already leads each macro's clock and spends 6.968 ns on the read path, so at 7.5 ns it
        keeps 1.466 - 1.195 + 0.036 = 0.307 ns, under the 0.375 ns margin.
@@ -391,7 +391,7 @@ covers it.
        branch of its read flops, a low ``A_CLK`` slew and one short wire from each ``A_DOUT`` bit
      - the grade's sign-off slack; ``make final-margins`` and ``make final-clocks`` at slow and
        fast
-   * - 2
+   * - 27
      - Modes and the power window in one shared sign-off file cannot pass both levels, because
        included files cannot override each other: at 7.5 ns the specification's SDC check fails
        (uncertainty and status output delay), at 8.695 ns the grade's period fails, and a
@@ -401,7 +401,7 @@ covers it.
        file holds its locked limits, its modes with the SDC's ``CORE_PERIOD`` and its power
        window
      - both levels' sdc, slack, power and ir checks in the clean-clone run
-   * - 3
+   * - 28
      - The bench already has the command's most of twelve runs, so a workload run at 7.5 ns and
        the holding register's test as runs would make 13 or 14 and fail the bench check.
      - high
@@ -409,33 +409,33 @@ covers it.
        so its twelve runs and the power workload run at 7.5 ns; the holding register's test is an
        extra bench at both levels
      - the bench check at both levels; CI
-   * - 4
+   * - 29
      - Electromigration checked once would read the specification's current tables, about 16%
        below the grade's.
      - medium
      - ``make em-check`` reads the grade's current tables
      - ``make em-check`` in the clean-clone run
-   * - 5
+   * - 30
      - Utilization after layout of about 61% sits on the floorplan check's bar, and the area
        budget was unstated.
      - medium
      - cell area may grow by at most about 12.9% (to about 999,000 um2), measured at the first
        placement
      - ``make check-floorplan`` and the first placement's cell area
-   * - 6
+   * - 31
      - The clock network at 133 MHz takes about 10.55 mW with release 1.1's tree, over 10 mW.
      - medium
      - the budget is release 1.1's energy per cycle: at most 10 mW at 115 MHz and 11.6 mW at
        133 MHz
      - sign-off power at both levels
-   * - 7
+   * - 32
      - ``CH_TIMEOUT``, the 5,124-cycle self-test and the two ``clk`` cycles ahead of ``rst_n``
        are counted in core cycles, so the host sees them change with the grade.
      - low
      - the interface note gives them in cycles and at both clocks (section Core clock and
        cycle-counted times)
      - the interface note; the bench at both periods
-   * - 8
+   * - 33
      - The SDC wrote the crossing bounds, the ``rst_n`` bound and the ``spi_cs_n`` bound as
        numbers of the 8.695 ns clock; left so at 7.5 ns, the Gray pointer bits between the core
        and sample domains could skew by more than one core period.

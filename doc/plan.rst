@@ -1259,12 +1259,15 @@ the layout of the run that built it.
    * - timing model
      - ``lauderdale_chip_CORNER.lib``
      - the func mode on the extracted layout, at each corner
-   * - constraints
+   * - constraints as sign-off reads them
      - ``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc``
-     - the repository's constraints, copied
-   * - functional constraints as timed
-     - ``lauderdale_chip_func.sdc``
-     - written by the timer at the slow corner
+     - the repository's constraints, copied; they take the core period from ``CORE_PERIOD``
+   * - constraints of each level
+     - ``constraints/lauderdale/*.sdc`` and ``constraints/lauderdale_133/*.sdc``
+     - the same three files with the level's core period (8.695 or 7.5 ns) written in
+   * - functional constraints as timed, each level
+     - ``lauderdale_chip_func_lauderdale.sdc`` and ``lauderdale_chip_func_lauderdale_133.sdc``
+     - written by the timer at the slow corner with the level's core period
 
 Corners
 ~~~~~~~
@@ -1321,5 +1324,9 @@ Using the views
   of the core grid, but only the bond pads are bonded. The abstract blocks every metal layer over
   the die.
 - The copied constraints are read from the hand-off folder as the working folder, since
-  ``bist.sdc`` sources ``constraints/func.sdc``. ``lauderdale_chip_func.sdc`` stands alone and fits
-  the delivered netlist and SPEF.
+  ``bist.sdc`` sources ``constraints/func.sdc`` (a level's own ``bist.sdc`` sources the level's
+  ``func.sdc``). Those in ``constraints/`` need ``CORE_PERIOD`` set, as sign-off sets it; those of
+  a level do not. Each ``lauderdale_chip_func_LEVEL.sdc`` stands alone and fits the delivered
+  netlist and SPEF.
+- The timing model is written with the grade's core period in the constraints. Its arcs do not
+  depend on the period; a board's timing budget takes the period of the part's grade.

@@ -572,6 +572,11 @@ report of the run existed (integration notes, section Hand-off views).
      - a first version of the script that matched the holding flops by a wrong name pattern
      - ``ECO picture failed: expected 16 moved multiplexer pins, found 0`` (run 035)
        (run 029)
+   * - each level's hand-off constraints (``make handoff-views``)
+     - a copy of the repository whose ``constraints/func.sdc`` computes its period as
+       ``[expr {$::env(CORE_PERIOD) * 1.0}]``, which the hand-off's substitution does not match
+     - ``constraints/lauderdale/func.sdc still takes its period or a file from elsewhere``, exit 2
+       (run 042)
    * - SRAM strap vias (``make strap-vias``)
      - the final DEF of release 1.0, and a DEF with the 8 by 6 Via4 arrays deleted
      - ``FAIL 384 faults on 2256 supply pin shapes`` and a fault on all 2,256 shapes, exit 1; a

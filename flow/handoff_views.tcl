@@ -147,12 +147,17 @@ close $arcs
 
 # FUNCTIONAL CONSTRAINTS AS TIMED
 # The port budgets of the functional constraints take their reference register from the tree, so
-# the timer writes them out once, at the slow corner, with those registers named. Deleting the
-# clocks also drops the port delays, and the file read again restores the loads and derates.
+# the timer writes them out once for each sign-off level, at the slow corner and with the level's
+# core period, with those registers named. HANDOFF_LEVEL_PERIODS pairs each level with its period.
+# Deleting the clocks also drops the port delays, and the file read again restores the loads and
+# derates.
 if {$corner eq "slow_1p08V_125C"} {
   set ::clock_tree_built 1
-  delete_clock [all_clocks]
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc $out/lauderdale_chip_func.sdc
+  foreach {level period} $::env(HANDOFF_LEVEL_PERIODS) {
+    set ::env(CORE_PERIOD) $period
+    delete_clock [all_clocks]
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $out/lauderdale_chip_func_$level.sdc
+  }
 }

@@ -74,7 +74,7 @@ puts $report ""
 # Rising-edge flops only: macros and clock gates are left out, as the sign-off figures leave them.
 # The search behind a test clock mux also finds the other clock's registers, so a register belongs
 # to the clock that arrives at it, and one that no clock reaches is an error.
-puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner flops min mean max skew]
+puts $report [format "%-9s %-5s %6s %8s %8s %8s %8s" clock corner flops min mean max spread]
 set register_pins {}
 set unclocked 0
 foreach clock {clk_core clk_smp clk_spi} {
@@ -103,13 +103,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {$unclocked > 0} {
   utl::error FLW 984 "$unclocked registers have no clock arrival"
 }
+set arrival [dict create]
 foreach clock {clk_core clk_smp clk_spi} {
   set pins [dict get $register_pins $clock]
   foreach corner {slow fast} {
     set times {}
     foreach pin $pins {
       set time [clock_arrival $pin $clock $corner]
-      if {$time ne ""} { lappend times $time }
+      if {$time ne ""} {
+        lappend times $time
+        dict set arrival $clock $corner [get_full_name $pin] $time
+      }
     }
     if {[llength $times] == 0 || [llength $times] != [llength $pins]} {
       utl::error FLW 981 "$clock arrives at [llength $times] of [llength $pins] registers at $corner"
@@ -118,6 +122,48 @@ foreach clock {clk_core clk_smp clk_spi} {
     set high [tcl::mathfunc::max {*}$times]
     puts $report [format "%-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $times] \
       $low [mean $times] $high [expr {$high - $low}]]
+  }
+}
+puts $report ""
+
+# TALKING REGISTERS
+# The spread above is an upper bound on the skew that timing sees, which lies only between a
+# register and the registers whose data reach it. For each register of a clock, every register of
+# the same clock in the fan-in of its D pin launches into it, and the pair's skew is the capture
+# register's arrival less the launch register's: the least (the launch clocked later, which takes
+# from setup) and the greatest (the capture clocked later, which takes from hold) are given with
+# their pair. The scan input, SRAMs, clock gates and falling-edge registers are no part of it, and
+# the SRAM lead has its own table below.
+puts $report [format "%-9s %-5s %7s %8s %8s  %s" clock corner pairs least greatest "pairs of the least and the greatest (launch > capture)"]
+foreach clock {clk_core clk_smp clk_spi} {
+  set fanin {}
+  foreach pin [dict get $register_pins $clock] {
+    set data [get_pins -quiet [get_full_name [$pin instance]]/D]
+    if {$data eq ""} {
+      utl::error FLW 980 "register [get_full_name [$pin instance]] has no D pin"
+    }
+    lappend fanin [get_full_name $pin] [lmap start [get_fanin -to $data -startpoints_only -flat] { get_full_name $start }]
+  }
+  foreach corner {slow fast} {
+    set times [dict get $arrival $clock $corner]
+    set pairs 0
+    set least ""
+    set greatest ""
+    foreach {capture launches} $fanin {
+      foreach launch $launches {
+        # Only this clock's registers are in the table of its arrivals.
+        if {![dict exists $times $launch]} { continue }
+        set skew [expr {[dict get $times $capture] - [dict get $times $launch]}]
+        incr pairs
+        if {$least eq "" || $skew < [lindex $least 0]} { set least [list $skew $launch $capture] }
+        if {$greatest eq "" || $skew > [lindex $greatest 0]} { set greatest [list $skew $launch $capture] }
+      }
+    }
+    if {$pairs == 0} {
+      utl::error FLW 979 "no register of $clock launches into another at $corner"
+    }
+    puts $report [format "%-9s %-5s %7d %8.3f %8.3f  %s > %s; %s > %s" $clock $corner $pairs \
+      [lindex $least 0] [lindex $greatest 0] [lindex $least 1] [lindex $least 2] [lindex $greatest 1] [lindex $greatest 2]]
   }
 }
 puts $report ""
