@@ -27,6 +27,12 @@ TREE_SKEW_ARGS := -latency_as_skew -max_skew 0.12
 # laypnr's tree builder takes the slew to aim at (CTS_MAX_SLEW) by an option of its own.
 TREE_SLEW_OPTION := -max_slew
 
+# laypnr estimates wires as taut routes and prices clock trunks by their routing layers unless told
+# to estimate as OpenROAD does. The test clock taps are chosen on OpenROAD's estimate, since
+# sign-off extracts and times the routed layout with OpenROAD; laypnr's own returns for the repair.
+TAP_ESTIMATE := set_global_route_estimate centers
+LAYOUT_ESTIMATE := set_global_route_estimate taut
+
 # laypnr warns with STA-3438 where an output's -min delay lies above its -max, as for irq, bist_done
 # and bist_fail: the host reads them asynchronously, so they have no hold requirement (-min 0) while
 # their 12 ns clock-to-out gives a -max of one core period less 12 ns.
@@ -39,6 +45,7 @@ ORFS := $(MAKE) --no-print-directory -C $(LAUDERDALE_ROOT) -f $(FLOW_HOME)/Makef
   OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(RESULTS)/1_synth.v ALLOWED_WARNINGS="$(ALLOWED_WARNINGS)" \
   TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)" TREE_SLEW_OPTION="$(TREE_SLEW_OPTION)" \
+  TAP_ESTIMATE="$(TAP_ESTIMATE)" LAYOUT_ESTIMATE="$(LAYOUT_ESTIMATE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts grt route eco final equivalence early check-floorplan layout-image
