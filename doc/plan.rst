@@ -1172,6 +1172,14 @@ Budgets at 7.5 ns, with 0.225 ns of setup uncertainty and 5% OCV at slow:
   measured at the first placement, where utilization after layout reaches the floorplan check's
   61% bar.
 
+The clock report measures clk_core skew between registers that talk: each register against every
+register of the same clock in the fan-in of its D pin. The spread over all registers, which
+earlier releases gave as the skew, bounds it from above. In shift the sample and SPI domains clock
+through their test clock muxes, each fed from the core tree net whose arrival, read under the
+shift constraints at slow, leads the core registers' mean by the delay of the mux and its domain's
+tree. A net's miss of that aim and its distance from the mux are weighed at 0.25 ns a millimetre,
+since a long tap wire crowds the spine (run 042).
+
 The bench keeps its twelve runs. The grade's level names its own design description
 (design_133.json, ``clk`` at 7.5 ns), so its runs, gate-level runs and power workload run at
 7.5 ns, while the specification's run at 8.695 ns. The holding register's test is an extra bench

@@ -39,3 +39,5 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 039,RTL of release 1.1 with the holding register,bench time traced in the simulator (callgrind on test=sf7),,,,,,,,,16.14 G instructions: the locked bench's variable delays force zero-delay scheduling (-15.6% without it) and its pins.irq assignment adds an act pass each clk edge (-13.2%); 287 gated clocks leave 4.99 G; no project-side fix; listed
 040,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),trial d to the finished layout; sign-off of both levels stopped early,0.000,0.000,0.074,,0,0,885962,58.5,margins at 7.5 ns register 0.639 SRAM read 0.927 ns; slack 63 of 63 at both levels; equiv failed: the sample test clock mux was fed from a bin store gate's tree (fixed in 6b31120)
 041,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),layout at 7.5 ns with the test mux fix; whole sign-off at both levels with the record written,0.000,0.000,0.071,,0,0,888541,58.5,lauderdale SIGNOFF OPEN on release 1.1's three listed items; lauderdale_133 FAIL on test=meet's consequences (gatesim coverage mutants; listed after the run); margins at 7.5 ns register 0.584 SRAM read 0.917 ns; lead 0.905 ns slow; skew 0.241 ns slow (missed); power 31.12 and 33.86 mW; clock 9.07 and 10.33 mW; IR 0.35 and 0.39%; every own check passes
+042,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),test clock tap trials g1 to g8 from run 041's placement and the last one to the finished stream,0.000,0.000,0.066,,1,0,892021,58.6,taps now chosen under the shift constraints at slow with distance weighed; sample registers in shift -0.162 ns from the core mean at slow (run 041 +1.086); clock report gives the skew between talking registers (0.193 ns slow; spread 0.245); power recovery changed no cell; one track of global route overflow on one edge routed with 0 markers
+043,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),release 1.3 make signoff from a clean clone of 85d6937,0.000,0.000,0.066,,1,0,892021,58.6,both levels SIGNOFF OPEN on listed items only (lauderdale: mutants routing electrical; lauderdale_133: also bench coverage mutants gatesim from test=meet); same layout as run 042; margins at 7.5 ns register 0.668 SRAM read 0.902 ns; port skew in shift 0.454 ns; power 31.28 and 34.02 mW; IR 0.36 and 0.40%; EM 50.1% cell pin; every own check and hand-off check passes; 152 min 15 s

@@ -4,55 +4,36 @@ lauderdale,bench_demap_window_end_ns,3.7544e+07
 lauderdale,bench_demap_window_start_ns,3.7337e+07
 lauderdale,bench_pass_cycles_per_symbol,63.958
 lauderdale,bench_prior_latency_cycles,23
-lauderdale,cell_area_um2,888541
+lauderdale,cell_area_um2,892021
 lauderdale,core_area_um2,4.3867e+06
 lauderdale,demap_pass_cycles_x_lanes,511.664
 lauderdale,die_area_um2,7.94112e+06
 lauderdale,excepted_endpoints,938
 lauderdale,exceptions,24
-lauderdale,hold_slack_ns,0.071473
+lauderdale,hold_slack_ns,0.065893
 lauderdale,max_delays_ns,309.78
 lauderdale,period_ns,8.695
-lauderdale,power_mw,31.1179
+lauderdale,power_mw,31.278
 lauderdale,setup_slack_ns,0
 lauderdale,synth_cells,33967
 lauderdale,timed_endpoints,79889
-lauderdale,wire_length_um,3.35482e+06
+lauderdale,wire_length_um,3.38207e+06
 lauderdale_133,bench_demap_lanes,8
 lauderdale_133,bench_demap_window_end_ns,3.7544e+07
 lauderdale_133,bench_demap_window_start_ns,3.73267e+07
 lauderdale_133,bench_pass_cycles_per_symbol,63.958
 lauderdale_133,bench_prior_latency_cycles,23
-lauderdale_133,cell_area_um2,888541
+lauderdale_133,cell_area_um2,892021
 lauderdale_133,core_area_um2,4.3867e+06
 lauderdale_133,demap_pass_cycles_x_lanes,511.664
 lauderdale_133,die_area_um2,7.94112e+06
 lauderdale_133,excepted_endpoints,938
 lauderdale_133,exceptions,24
-lauderdale_133,hold_slack_ns,0.071473
+lauderdale_133,hold_slack_ns,0.065893
 lauderdale_133,max_delays_ns,305
 lauderdale_133,period_ns,7.5
-lauderdale_133,power_mw,33.8587
+lauderdale_133,power_mw,34.019
 lauderdale_133,setup_slack_ns,0
 lauderdale_133,synth_cells,33967
 lauderdale_133,timed_endpoints,79889
-lauderdale_133,wire_length_um,3.35482e+06
-lauderdale_eco,bench_demap_lanes,8
-lauderdale_eco,bench_demap_window_end_ns,3.7544e+07
-lauderdale_eco,bench_demap_window_start_ns,3.7337e+07
-lauderdale_eco,bench_pass_cycles_per_symbol,63.958
-lauderdale_eco,bench_prior_latency_cycles,23
-lauderdale_eco,cell_area_um2,885937
-lauderdale_eco,core_area_um2,4.3867e+06
-lauderdale_eco,demap_pass_cycles_x_lanes,511.664
-lauderdale_eco,die_area_um2,7.94112e+06
-lauderdale_eco,excepted_endpoints,942
-lauderdale_eco,exceptions,24
-lauderdale_eco,hold_slack_ns,0.060229
-lauderdale_eco,max_delays_ns,309.78
-lauderdale_eco,period_ns,8.695
-lauderdale_eco,power_mw,30.8873
-lauderdale_eco,setup_slack_ns,0
-lauderdale_eco,synth_cells,33232
-lauderdale_eco,timed_endpoints,79892
-lauderdale_eco,wire_length_um,3.22875e+06
+lauderdale_133,wire_length_um,3.38207e+06

@@ -10,90 +10,104 @@ sample windows, the bin metrics of whole packets, the decoder's priors and the r
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final layout of release 1.1 (run 031) without its wiring: the pad ring, the six
+The picture is the final layout of release 1.3 without its wiring, drawn by `make layout-image` from
+run 042's final DEF, which run 043 rebuilt byte for byte. It shows the pad ring, the six
 macro rows facing their logic bands, and the central spine. Cells are coloured by unit: window
 engine green, packet finder yellow, packet decoder cyan, register file, SPI slave and BIST sequencer
 magenta, sample front end red. The power grid alone is drawn in the design plan, section Power
 grid. The stream adds the kit's seal ring and the fill.
 
-## Release 1.3, in progress on the main branch
+## Release 1.3
 
-Release 1.3 is a new tapeout of the same chip: the release 1.2 holding register written into the
-RTL, and one layout closed so that it meets the specification at 115 MHz (sign-off level
-`lauderdale`) and a 133 MHz grade (level `lauderdale_133`, 7.5 ns), with the same pins, pads,
+Release 1.3 is tag `release-1.3`: the sources of commit 85d6937 with the records and documents of
+its clean-clone run. It is a new tapeout of the same chip, with the release 1.2 holding register
+written into the RTL and one layout closed so that it meets the specification at 115 MHz (sign-off
+level `lauderdale`) and a 133 MHz grade (level `lauderdale_133`, 7.5 ns), with the same pins, pads,
 function, 12 SRAMs, 8 lanes and die. signoff/common.toml holds the settings that both levels share.
 Each level's file holds its locked limits, its modes with the core period (`CORE_PERIOD`) and its
-power window, and the grade's names design_133.json, so that its bench, gate-level runs and
-workload run at 7.5 ns. Every SDC bound that follows from the core clock is computed from the
-period. Synthesis and every layout stage run at 7.5 ns, with setup repaired to a 0.4 ns margin, the
-SRAM clock lead aimed at 1.0 ns and the tree's skew bounded (the design plan, section Speed grade).
+power window, and the grade's names design_133.json, so that its bench, gate-level runs and workload
+run at 7.5 ns. Every SDC bound that follows from the core clock is computed from the period.
+Synthesis and every layout stage run at 7.5 ns, with setup repaired to a 0.4 ns margin, the SRAM
+clock lead aimed at 1.0 ns, the tree's skew bounded and the test clock taps chosen in shift at slow
+(the design plan, section Speed grade).
 
 The release 1.1 layout timed at 7.5 ns missed setup by 0.383 ns on 28 endpoints in four units
 (run 037). The layout built at 7.5 ns met every margin of both levels with no RTL change (runs 040
-and 041). Run 041 is the current layout, built from commit 6b31120's flow in a build of our own,
-not yet from a clean clone, and judged by the whole sign-off run at both levels:
+to 042). From a clean clone of commit 85d6937 with an empty build folder, `make signoff` took
+152 minutes 15 seconds and ended with exit status 0 (run 043). It rebuilt run 042's layout byte for
+byte, ran both levels side by side and ended:
 
-![Layout of run 041](doc/images/final_run041.png)
+    SIGNOFF OPEN lauderdale (not signed off): 25 passed; open: mutants, routing, electrical;
+      not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN lauderdale_133 (not signed off): 22 passed; open: bench, coverage, mutants,
+      gatesim, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The picture is run 041's final layout without its wiring, coloured by unit as the one above (made
-by `make layout-image` from its final DEF). Its sign-off ended:
+Release 1.3 is **not signed off** at either level. Every open item stands in signoff/pending with
+its figure and cause. The specification's level is open on release 1.1's three items alone. The
+grade's further items all stem from the locked bench's `test=meet` at 7.5 ns (below): the
+gate-level runs of that test fail as the RTL run does, and coverage and the mutation check cannot
+run while one run fails. The clone had no locked limits beside it, so the run's lock check reads
+N/A; run beside the lock afterwards, `signoff run --only lock` passed at both levels. The record
+check is N/A because the run wrote the record.
 
-    SIGNOFF OPEN lauderdale (not signed off): 26 passed; open: mutants, routing, electrical;
-      not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL lauderdale_133 (not signed off): 23 passed; failed: coverage, mutants, gatesim;
-      open: bench, routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
-
-The specification's level is open on release 1.1's three listed items alone. The grade's three
-failed checks all stem from the locked bench's `test=meet` at 7.5 ns (below): the gate-level runs
-of that test fail as the RTL run does, and coverage and the mutation check cannot run while one
-run fails. Their rows were listed after this run.
-
-| Target | Specification (115 MHz) | Grade (133 MHz) | Run 041 at 115 / 133 MHz | Release 1.2 (release 1.1's layout, run 036) | Source |
+| Target | Specification (115 MHz) | Grade (133 MHz) | Release 1.3 at 115 / 133 MHz (run 043) | Release 1.2 (release 1.1's layout, run 036) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup, slow corner, 5% OCV, 3% uncertainty | met in func, shift and bist at every corner | the same at 7.5 ns | met at both (63 of 63 items) | met at 115 MHz; at 7.5 ns -0.383 ns on 28 endpoints (run 037) | sign-off slack |
-| clk_core register margin | at least 0.435 ns | at least 0.375 ns | 1.743 / 0.584 ns | 0.776 / -0.383 ns | `make final-margins` |
-| SRAM read margin | kept | at least 0.375 ns | 2.076 / 0.917 ns | 1.466 / 0.307 ns | `make final-margins` |
-| SRAM inputs | kept | | 2.627 / 1.468 ns | 3.042 / 1.883 ns | `make final-margins` |
-| Least SRAM clock lead | | at least 0.1 ns above release 1.1 at slow | 0.905 ns slow, 0.379 ns fast | 0.590 ns slow, 0.216 ns fast | `make final-clocks` |
-| Hold | positive at slow and fast; SRAM inputs at least 0.120 ns at fast | the same | worst +0.071 ns (+0.043 ns under the kit's later cell views); every SRAM input at least 0.120 ns after one round of 22 cells | +0.060 ns (+0.038 ns) | sign-off slack, `make revision-timing`, hold rounds |
-| clk_core skew | kept (0.257 ns) | about 0.15 ns | 0.241 ns slow, 0.122 ns fast (missed at the grade) | 0.257 ns, 0.103 ns | `make final-clocks` |
-| Clock network power | at most 10 mW | at most 11.6 mW | 9.07 / 10.33 mW, 2,019 tree buffers | 9.10 mW | sign-off power |
-| Power in the workload window | at most 50 mW | | 31.12 / 33.86 mW (above release 1.1 at 115 MHz) | 30.88 mW | sign-off power |
-| IR drop at the workload | at most 1.6% | at most 1.6% | 0.35% / 0.39% (above release 1.1 at 115 MHz) | 0.28% | sign-off ir |
-| Electromigration at 1.25 x the grade's load | under 70% | under 70% | at the grade's load: cell pin 48.2%, grid wire 32.5%, via 16.7%, pad connection 6.2% of the derated limit | 41.1% cell pin, 26.4% wire | `make em-check` |
-| Cell area | | at most about 999,000 um2 at the first placement | 828,181 um2 at the first placement, 888,541 um2 final | 884,770 um2 final | placement, sign-off placement |
-| Utilization | at most 61% after layout (floorplan check) | | 58.5% | 58.4% | `make final-floorplan` |
-| Routing | no overflow, 0 router markers, Metal1 to Metal5 | | no global route overflow, 0 markers; the 40 bond-pad port pins on TopMetal2 (listed) | the same | `make grt`, sign-off routing |
+| Setup, slow corner, 5% OCV, 3% uncertainty | met in func, shift and bist at every corner | the same at 7.5 ns | met at both (63 of 63 items each) | met at 115 MHz; at 7.5 ns -0.383 ns on 28 endpoints (run 037) | sign-off slack |
+| clk_core register margin | at least 0.435 ns | at least 0.375 ns | 1.827 / 0.668 ns | 0.776 / -0.383 ns | `make final-margins` |
+| SRAM read margin | kept | at least 0.375 ns | 2.061 / 0.902 ns | 1.466 / 0.307 ns | `make final-margins` |
+| SRAM inputs | kept | | 2.491 / 1.332 ns (below release 1.1, as the plan pays the lead from them) | 3.042 / 1.883 ns | `make final-margins` |
+| Least SRAM clock lead | | at least 0.1 ns above release 1.1 at slow | 0.894 ns slow, 0.373 ns fast | 0.590 ns slow, 0.216 ns fast | `make final-clocks` |
+| Hold | positive at slow and fast; SRAM inputs at least 0.120 ns at fast | the same | worst +0.066 ns (+0.047 ns under the kit's later cell views); every SRAM input at least 0.122 ns after one round of 25 cells | +0.060 ns (+0.038 ns) | sign-off slack, `make revision-timing`, hold rounds |
+| clk_core skew | kept (0.257 ns spread) | about 0.15 ns between registers that talk | 0.193 ns slow, 0.096 ns fast between talking registers (missed at the grade); spread 0.245 ns slow, 0.127 ns fast | spread 0.257 ns, 0.103 ns | `make final-clocks` |
+| Port skew | within 3% of the period | | 0.454 ns in shift (1.2 ns allowed) | 0.667 ns | sign-off clocks |
+| Clock network power | at most 10 mW | at most 11.6 mW | 9.10 / 10.37 mW | 9.10 mW | sign-off power |
+| Power in the workload window | at most 50 mW | | 31.28 / 34.02 mW (above release 1.1 at 115 MHz) | 30.88 mW | sign-off power |
+| IR drop at the workload | at most 1.6% | at most 1.6% | 0.36% / 0.40% (above release 1.1 at 115 MHz) | 0.28% | sign-off ir |
+| Electromigration at 1.25 x the grade's load | under 70% | under 70% | cell pin 50.1%, grid wire 32.4%, via 15.9%, pad connection 6.3% of the derated limit | 41.1%, 26.4%, 11.6%, 5.7% at 115 MHz | `make em-check` |
+| Cell area | | at most about 999,000 um2 at the first placement | 828,181 um2 at the first placement, 892,021 um2 final (above release 1.1) | 884,770 um2 final | placement, sign-off placement |
+| Utilization | at most 61% after layout (floorplan check) | | 58.6% | 58.4% | `make final-floorplan` |
+| Routing | no overflow, 0 router markers, Metal1 to Metal5 | | one track of global route overflow on one gcell edge, 0 router markers; the 40 bond-pad port pins on TopMetal2 (listed) | no overflow, 0 markers | `make grt`, sign-off routing |
 | DRC, LVS | clean, with seal ring and fill | | 0 markers, density met; LVS clean (both levels) | clean | sign-off drc, lvs |
-| Scan | six chains balanced within one flop | | 1,390 and 1,391 flops; shift passes on the final netlist | 1,388 and 1,389 | `make final-scan-sim` |
-| Memory BIST | at 115 MHz | at 133 MHz | passes on the final netlist | passes | `make final-bist-sim`, sign-off gatesim |
+| Scan | six chains balanced within one flop | | 1,390 and 1,391 flops, 7 lockup latches; shift passes on the final netlist | 1,388 and 1,389 | `make final-scan-sim` |
+| Memory BIST | at 115 MHz | at 133 MHz | passes on the final netlist and in both levels' gate-level runs | passes | `make final-bist-sim`, sign-off gatesim |
 | Equivalence | final netlist equal to the RTL | | equivalent (own check and sign-off's equiv) | equivalent at 1.1, 44 registers undecided at the ECO (listed) | `make final-equivalence`, sign-off equiv |
-| Bench | twelve runs pass | twelve runs at 7.5 ns | 17 of 17 at 115 MHz (366 s of CPU); at 7.5 ns `test=meet` fails on its last case (listed) | 17 of 17 | sign-off bench |
-| Port skew | within 3% of the period | | 1.117 ns in shift (1.2 ns allowed; above release 1.1) | 0.667 ns | sign-off clocks |
+| Bench | twelve runs pass | twelve runs at 7.5 ns | 17 of 17 at 115 MHz (457 s of CPU); at 7.5 ns `test=meet` fails on its last case (listed; 514 s) | 17 of 17 | sign-off bench |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | | 100% and 99.6%; 25 of 30, 16 of 20 (listed); neither can run at the grade (listed) | 100%, 99.6%; 25 of 30, 16 of 20 | sign-off coverage, mutants |
 | Prior loop, demapper pass | at most 30 cycles; 64 cycles per SF9 symbol | | 23 cycles; 63.96 cycles | 23; 63.96 | bench |
-| Mutants | 26 of 30, 14 of 20 | | 25 of 30, 16 of 20 (listed); not run at the grade | 25 of 30, 16 of 20 (listed) | sign-off mutants |
+| Hand-off views | read back | | pass, with each level's constraints against its own sign-off report | pass | `make handoff-check` |
 
-What is open in release 1.3 so far:
+What is closed in release 1.3: the grade's setup and SRAM read budgets (release 1.1's layout timed
+at 7.5 ns missed by 0.383 ns), the SRAM lead (0.3 ns more at slow), the clock network at both
+clocks, electromigration at the grade's load, and the port skew in shift, which run 041 had let
+grow to 1.117 ns: the test clock taps are now chosen in shift at slow (run 042). What stays open:
 
 - At both levels, release 1.1's items with their causes: `routing:top_layer` (the 40 bond-pad
-  port pins), `electrical:capacitance` (the `spi_miso` pad's 10.25 pF) and `mutants:all`.
+  port pins), `electrical:capacitance` (the `spi_miso` pad's 10.25 pF) and `mutants:all`. Each
+  'tool:' row was tried again with sign-off 1.6d in run 043 and failed as before.
 - At the grade, `bench:run/test=meet`: the locked bench's last case in that run expects a realign
   to come too late, which it does at 8.695 ns; at 7.5 ns the transform finishes sooner and the
   chip keeps the lock. The chip's outcome follows from its clock, so no design change can meet the
-  bench at both periods. The same run fails in the grade's gate-level runs, and coverage and the mutation check
-  cannot run at the grade while it fails; the specification's level runs both on the same RTL.
-- clk_core skew of 0.241 ns at slow against about 0.15 ns, with every margin met.
-- At 115 MHz four release 1.1 figures are not yet kept: power 31.12 mW (30.88), IR drop 0.35%
-  (0.28%), port skew in shift 1.117 ns (0.667 ns) and cell area 888,541 um2 (884,770), all within
-  their limits. The layout is repaired at 7.5 ns, which upsizes cells, and the deeper tree with the
-  larger SRAM lead moves the port registers' clocks.
-- No clean-clone `make signoff`, no hand-off views and no layout picture of release 1.3 yet; the
-  picture above is release 1.1's.
-- The project's rows: the cell count and the bench time. Run 039 traced the bench time to the
-  locked bench's variable delays, which make the simulator schedule for zero delays, to its
-  continuous assignment of `pins.irq`, and to the 287 gated clocks; the first two lie outside the
-  project's files.
+  bench at both periods. The same run fails in the grade's gate-level runs, and coverage and the
+  mutation check cannot run at the grade while it fails; the specification's level runs both on
+  the same RTL.
+- clk_core skew of 0.193 ns at slow between registers that talk, against about 0.15 ns, after a
+  skew bound of 0.12 ns (run 038), one of 0.06 ns (run 041) and the tap change (run 042). It costs
+  no margin. The worst pairs lie between register banks behind different clock gates, whose
+  trees the tree builder balances against each other only coarsely.
+- At 115 MHz three release 1.1 figures are not kept, each within its limit: power 31.28 mW
+  (30.88), IR drop 0.36% (0.28%) and cell area 892,021 um2 (884,770). The layout is repaired at
+  7.5 ns, which upsizes cells and lengthens wires; power recovery after the tree changed no cell
+  while a shift port path still missed there (run 042).
+- The SRAM clock gates are not built on their read flops' branch; the lead comes from the tree's
+  latency, as in release 1.1.
+- Detailed routing started with one track of global route overflow on one gcell edge beside bin
+  bank 5, and routed with 0 markers (run 042).
+- The project's rows: the cell count (34,043 at 7.5 ns against about 31,000) and the bench time.
+  Run 039 traced the bench time to the locked bench's variable delays, which make the simulator
+  schedule for zero delays, to its continuous assignment of `pins.irq`, and to the 287 gated
+  clocks; the first two lie outside the project's files.
 
+How earlier releases are built is in section Earlier releases below.
 
 ## Release 1.2
 
@@ -189,31 +203,31 @@ is judged against the locked limits of its own commit, so it is built in a folde
 beside it. Releases 1.0 and 1.0.1 then give their own verdict (SIGNOFF OPEN on two listed items);
 beside the current lock their lock check fails on the outline alone, since their 2,898 um die
 exceeds the 7,942,000 um2 that the 1.1 freeze locked. Releases 1.1 and 1.2 lack the grade's limits
-file, which the current lock also holds.
+file, which the current lock also holds. Release 1.3 is built the same way from its tag.
 
 ## Own checks
 
 Sign-off judges everything it measures. The project's own scripts cover the rest, and
-`make signoff` runs them after it on the final netlist and layout, the timing reports at both core
-periods. The results below are release 1.1's; those of release 1.3 so far are in its section above:
+`make signoff` runs them beside the two sign-off levels on the final netlist and layout, the timing
+reports at both core periods. The results below are run 043's:
 
-| Check | Target | Result (run 031) |
+| Check | Target | Result (run 043) |
 | --- | --- | --- |
 | Scan shift through all six chains, patterns setting every soft-reset bit | `make final-scan-sim` | passes on the final netlist, from an unknown and a random start |
 | Memory self-test, clean and with each SRAM corrupted | `make final-bist-sim` | passes, and names each corrupted SRAM |
 | No control output unknown after reset (four-state) | `make xcheck` | passes |
 | Equivalence of the final netlist with the RTL | `make final-equivalence` | equivalent |
-| Electromigration at 125 C and 1.25 times the workload, and each pad's current | `make em-check` | passes: worst grid wire 26.4%, via 11.6%, pad connection 5.7%, cell pin 41.1% of the derated limit; the six pads of each net add up to the load within 0.002% |
-| Skew, insertion delay and SRAM clock lead | `make final-clocks` | passes: clk_core skew 0.257 ns, insertion 2.42 ns mean (slow); every SRAM at least 0.216 ns ahead of its read registers |
-| Setup margins of registers and SRAMs per clock and mode | `make final-margins` | reported above |
-| Timing under both standard-cell revisions, every mode and corner | `make revision-timing` | no negative slack; worst hold +0.060 ns (0.1.3) and +0.038 ns (0.1.4) |
-| Utilization, keep-outs, pin sides, orientation, chains, routing layers of every signal shape | `make final-floorplan` | passes: chains of 1,388 or 1,389 flops, nothing above Metal5 but the port pins |
-| Via4 arrays on every SRAM supply pin shape | `make strap-vias` | passes: every shape with its full array |
-| Pad order and bond-pad centres against the plan | `make pad-table-check` | passes; the table stands in the integration notes |
-| Prior loop and demapper pass at the SRAM pins equal to the chip's counters | `make macro-timing-netlist` | passes on the final netlist: loops 21 and 23 cycles, passes 255 and 1,151 cycles |
-| Hand-off views read back | `make handoff` (`make handoff-check`) | passes: abstract, netlists, supplies, SPEF at each corner, timing model against flat timing, constraints against sign-off's slack |
-| Pin comparison of the mutant survivors, and the extra bench runs that catch them on the RTL | `make mutant-compare` | passes: no output pin change for survivors 13, 23, 25, 26 and 27 in six seeds, each reached; test=reset_stopped fails on survivor 25's copy; the control differs in every seed (run 029) |
-| Clock tree cells by part and role, with their power | `make clock-structure` | a report: 1,980 tree buffers, none over fanout 8 (run 031) |
+| Electromigration at 125 C and 1.25 times the grade's workload, and each pad's current | `make em-check` | passes: worst cell pin 50.1%, grid wire 32.4%, via 15.9%, pad connection 6.3% of the derated limit; the six pads of each net add up to the load within 0.004% |
+| Skew, insertion delay and SRAM clock lead | `make final-clocks` | passes: clk_core 0.193 ns between talking registers and 0.245 ns spread, insertion 2.71 ns mean (slow); every SRAM at least 0.373 ns ahead of its read registers |
+| Setup margins of registers and SRAMs per clock and mode, at both periods | `make final-margins` | reported above |
+| Timing under both standard-cell revisions, every mode and corner, both periods | `make revision-timing` | no negative slack in 36 sessions; worst hold +0.066 ns (0.1.3) and +0.047 ns (0.1.4) |
+| Utilization, keep-outs, pin sides, orientation, chains, routing layers of every signal shape | `make final-floorplan` | passes: 58.6%, chains of 1,390 or 1,391 flops, nothing above Metal5 but the port pins |
+| Via4 arrays on every SRAM supply pin shape | `make strap-vias` | passes: all 2,256 shapes with their full arrays |
+| Pad order and bond-pad centres against the plan | `make pad-table-check` | passes in CI on the placed DEF; the table stands in the integration notes |
+| Hand-off views read back | `make handoff` (`make handoff-check`) | passes: abstract, netlists, supplies, SPEF at each corner, timing model against flat timing, each level's constraints against its sign-off slack |
+| Prior loop and demapper pass at the SRAM pins equal to the chip's counters | `make macro-timing`, `make macro-timing-netlist` | passes on the RTL and on the final netlist: loops of 21 to 23 cycles, passes of 255 and 1,151 cycles (run 043's build, after its sign-off) |
+| Pin comparison of the mutant survivors, and the extra bench runs that catch them on the RTL | `make mutant-compare` | not run for release 1.3; release 1.1's comparison (run 029) stands for the same survivors |
+| Clock tree cells by part and role, with their power | `make clock-structure` | a report: 2,023 tree buffers, none over fanout 8, 9.10 mW at 115 MHz (run 043's build, after its sign-off) |
 
 Each check was seen to fail once on a bad input (the verification note, section Own checks on bad inputs).
 
@@ -256,10 +270,10 @@ minutes 9 seconds, 30 minutes of it the mutation check (35 minutes 47 seconds fo
 commit 588e4ef, which had one level). Run 039 traces the bench's share of that time.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
-the finished stream with seal ring and fill, the whole sign-off run at both levels, the own checks
-above and the hand-off views (`make handoff`: GDS, abstract LEF, netlists, SPEF and Liberty at each
-corner, and the constraints, each read back, described in the integration notes, section Hand-off
-views). Each level's sign-off run compares its main figures with its rows of runs/signoff.csv (the
+the finished stream with seal ring and fill, the whole sign-off run at both levels side by side
+(`SIGNOFF_CORES` each, six unless told otherwise), the own checks above and the hand-off views
+(`make handoff`: GDS, abstract LEF, netlists, SPEF and Liberty at each corner, and each level's
+constraints, each read back, described in the integration notes, section Hand-off views). Each level's sign-off run compares its main figures with its rows of runs/signoff.csv (the
 record check). The constraints take the core period from `CORE_PERIOD`, which the Makefile sets to
 the grade's 7.5 ns for the flow and which each level's modes set for sign-off.
 
