@@ -1185,6 +1185,36 @@ The bench keeps its twelve runs. The grade's level names its own design descript
 7.5 ns, while the specification's run at 8.695 ns. The holding register's test is an extra bench
 at both levels.
 
+Against these budgets, the release layout (runs 042 and 043) measured at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at 7.5 ns
+     - Aim
+     - Run 043
+   * - register to register
+     - 0.375 ns margin
+     - 0.668 ns
+   * - SRAM read
+     - 0.375 ns margin, lead about 0.69 ns
+     - 0.902 ns, least lead 0.894 ns (0.373 ns at fast)
+   * - SRAM inputs
+     - what the lead leaves
+     - 1.332 ns
+   * - clk_core skew between registers that talk
+     - about 0.15 ns
+     - 0.193 ns (0.096 ns at fast), not met
+   * - clock network
+     - 11.6 mW (10 mW at 115 MHz)
+     - 10.37 mW (9.10 mW)
+   * - power, IR drop, electromigration
+     - about 36 mW, 0.33%, 48% and 30.5%
+     - 34.02 mW, 0.40%, 50.1% (a cell pin) and 32.4% (a grid wire)
+   * - cell area at the first placement
+     - about 999,000 um2
+     - 828,181 um2 (892,021 um2 after layout, 58.6%)
+
 Release 1.2 ECO
 ---------------
 

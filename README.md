@@ -265,9 +265,11 @@ specification's level and `--only lock,design,bench` at the grade's, synthesizes
 chip at 7.5 ns, proves the placed netlist equal to the RTL, runs sign-off's early constraint checks
 at both levels on the placed DEF, holds the placement to the floorplan and scan targets and the pad
 ring to the pad table, counts the Via4 arrays on the SRAM supply pins, and simulates scan shift and
-the memory self-test on the placed netlist. On a clean clone of commit a0cd9bc, with nothing else running, it took 40
-minutes 9 seconds, 30 minutes of it the mutation check (35 minutes 47 seconds for release 1.2's
-commit 588e4ef, which had one level). Run 039 traces the bench's share of that time.
+the memory self-test on the placed netlist. On a clean clone of release 1.3's sources (commit
+85d6937) it took 39 minutes 18 seconds, 29 minutes of it the mutation check, with the machine
+shared for its first ten minutes. That is above the 20-minute aim (40 minutes 9 seconds for commit
+a0cd9bc, 35 minutes 47 seconds for release 1.2's commit 588e4ef, which had one level). Run 039
+traces the bench's share of that time.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to the final database,
 the finished stream with seal ring and fill, the whole sign-off run at both levels side by side
