@@ -126,6 +126,16 @@ Trial g1 gave back, after the tree's repair, every slack above 0.8 ns in smaller
 ``spi_miso`` output in shift at -1.089 ns at that point, and the repair gives nothing away while an
 endpoint misses. The step was taken out again. Power at 115 MHz is therefore not kept (run 043).
 
+After run 043, trial h repeated the recovery on g8's tree under the functional constraints alone,
+where every endpoint met. It resized 1,608 cells (1,299 down) for 0.1% less area, and the
+vectorless estimate at slow put combinational power 1.0% lower (57.1 to 56.5 mW) and the total
+unchanged (182 mW). Against run 043's combinational 3.35 mW in the workload window that is about
+0.03 mW, where release 1.1's power is 0.40 mW lower, 0.33 mW of it combinational (3.02 mW).
+Reading the flow's constraints back after the functional ones left a state that missed setup by
+7.8 ns at ``scan_out[0]``, so the trial went no further than global route and nothing of it is
+on main. Recovery by sizing cannot bring back release 1.1's power. The gap lies in the logic that
+synthesis at 7.5 ns builds (33,967 cells against 33,046 in release 1.1) and in longer wires.
+
 Layout
 ------
 

@@ -96,8 +96,10 @@ grow to 1.117 ns: the test clock taps are now chosen in shift at slow (run 042).
   trees the tree builder balances against each other only coarsely.
 - At 115 MHz three release 1.1 figures are not kept, each within its limit: power 31.28 mW
   (30.88), IR drop 0.36% (0.28%) and cell area 892,021 um2 (884,770). The layout is repaired at
-  7.5 ns, which upsizes cells and lengthens wires; power recovery after the tree changed no cell
-  while a shift port path still missed there (run 042).
+  7.5 ns, which upsizes cells and lengthens wires, and synthesis at 7.5 ns builds 921 more cells.
+  Power recovery after the tree changed no cell while a shift port path still missed there, and
+  under the functional constraints alone it took about 1% off the combinational power, some
+  0.03 mW of the 0.40 mW gap (run 042).
 - The SRAM clock gates are not built on their read flops' branch; the lead comes from the tree's
   latency, as in release 1.1.
 - Detailed routing started with one track of global route overflow on one gcell edge beside bin
