@@ -24,3 +24,23 @@ xcheck:
 	  $(XCHECK_MODELS) $(RTL_FILES) tb/xcheck_tb.sv > $(XCHECK_BUILD)/xcheck.log 2>&1 \
 	  || { tail -20 $(XCHECK_BUILD)/xcheck.log; exit 1; }
 	grep -qx 'XCHECK PASS' $(XCHECK_BUILD)/xcheck.log
+
+# SELF-TEST STATUS ORDER
+# tb/bist_status_tb.sv on the RTL in Poppy, with the same models, at the core period of each speed
+# grade: a status byte or pin pair that shows BIST_DONE carries BIST_FAIL and BIST_BUSY of the same
+# finished test.
+BIST_STATUS_BUILD ?= $(LAUDERDALE_ROOT)/build/bist-status
+BIST_STATUS_PERIODS := 8.695 7.5
+
+.PHONY: bist-status
+
+# Each run fails on an $error or a missing pass line.
+bist-status:
+	mkdir -p $(BIST_STATUS_BUILD)
+	cd $(LAUDERDALE_ROOT) && for period in $(BIST_STATUS_PERIODS); do \
+	  log=$(BIST_STATUS_BUILD)/bist_status_$$period.log; \
+	  $(SIMULATOR) sim --timescale 1ns/1ps -DFUNCTIONAL --seed 1 --top bist_status_tb \
+	    $(XCHECK_MODELS) $(RTL_FILES) tb/bist_status_tb.sv +period_ns=$$period > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep -qx 'BIST STATUS PASS' $$log || { tail -20 $$log; exit 1; }; \
+	done
