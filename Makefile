@@ -91,7 +91,7 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 # current tables and the hand-off check each level's report, so they come after. Each check runs
 # even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 6
-SIGNOFF_CHECKS := xcheck final-equivalence final-scan-sim final-bist-sim final-clocks final-margins \
+SIGNOFF_CHECKS := xcheck bist-status final-equivalence final-scan-sim final-bist-sim final-clocks final-margins \
   revision-timing final-floorplan strap-vias handoff-views
 SIGNOFF_AFTER := em-check handoff-check
 
@@ -282,7 +282,7 @@ cells-by-structure:
 	  --liberty $(VIEW_LIBS_TYP) --out $(CELLS_TABLE)
 
 # CONTINUOUS INTEGRATION
-test ci: model-test cases-check xcheck signoff-ci place equivalence early check-floorplan pad-table-placed \
+test ci: model-test cases-check xcheck bist-status signoff-ci place equivalence early check-floorplan pad-table-placed \
   strap-vias-placed scan-sim bist-sim
 
 clean:

@@ -54,6 +54,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_spi] -to 
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 # Read data, status bits and the acknowledge reach clk_spi held stable or through synchronizers, bounded by one core period.
+# Status bits that are read together change at least three core cycles apart, so the bound keeps their order.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # No hold check applies between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

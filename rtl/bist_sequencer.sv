@@ -16,6 +16,7 @@ module bist_sequencer (
   output logic        bist_clear,
   input  logic [11:0] collar_fail,
   // results
+  output logic        bist_active,     // from a start until bist_done rises at its end
   output logic        bist_busy,
   output logic        bist_done,
   output logic        bist_fail,
@@ -62,16 +63,26 @@ module bist_sequencer (
   assign last_op_here = ~two_ops | second_op;
   assign last_address = descending ? (address == 9'd0) : (address == 9'd511);
 
-  // The collars see the last read one cycle late and compare two cycles after it.
-  logic launch;
-  logic finish;
+  // The collars see the last read one cycle late and compare two cycles after it. running spans
+  // the test from its start to its last compare. The report of a start or an end runs on for
+  // six or three cycles (RESULTS), and no start is taken meanwhile.
+  logic       running;
+  logic       launch;
+  logic       finish;
+  logic       report_due;
+  logic [2:0] report_wait;
+  logic       report_third;
+  logic       report_sixth;
 
-  assign launch = !bist_busy && start;
-  assign finish = bist_busy && !marching && (drain == 2'd3);
+  assign launch       = !bist_active && start;
+  assign finish       = running && !marching && (drain == 2'd3);
+  assign report_third = report_due && (report_wait == 3'd2);
+  assign report_sixth = report_due && (report_wait == 3'd5);
+  assign bist_active  = running || report_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_busy   <= 1'b0;
+      running     <= 1'b0;
       bist_hold   <= 1'b0;
       marching    <= 1'b0;
       element     <= '0;
@@ -79,13 +90,23 @@ module bist_sequencer (
       address     <= '0;
       drain       <= '0;
       bist_clear  <= 1'b0;
+      report_due  <= 1'b0;
+      report_wait <= '0;
       ev_bist_end <= 1'b0;
     end else begin
       bist_clear  <= 1'b0;
-      ev_bist_end <= 1'b0;
-      if (!bist_busy) begin
-        if (start) begin
-          bist_busy  <= 1'b1;
+      ev_bist_end <= report_third && !running;
+      if (launch || finish) begin
+        report_due  <= 1'b1;
+        report_wait <= '0;
+      end else if ((report_third && !running) || report_sixth) begin
+        report_due  <= 1'b0;
+      end else if (report_due) begin
+        report_wait <= report_wait + 3'd1;
+      end
+      if (!running) begin
+        if (launch) begin
+          running    <= 1'b1;
           bist_hold  <= 1'b1;
           marching   <= 1'b1;
           element    <= '0;
@@ -112,38 +133,48 @@ module bist_sequencer (
           bist_hold <= 1'b0;
         end
         if (finish) begin
-          bist_busy   <= 1'b0;
-          ev_bist_end <= 1'b1;
+          running <= 1'b0;
         end
       end
     end
   end
 
   // RESULTS
+  // The host reads these through the status byte's synchronizers and at the pins, without clk,
+  // so a change of bist_done lies three cycles away from any change of the others. After a start
+  // bist_done falls three cycles in, and bist_busy, bist_fail and bist_map change three cycles
+  // later. At the end bist_busy, bist_fail and bist_map change first, and bist_done rises three
+  // cycles later with the end event. A sample that shows bist_done high thus shows that test's
+  // bist_fail and bist_busy low, and bist_done stays low for as many cycles as the test runs.
   // The gate also opens while rst_n is low, so that the reset value is loaded on a clock edge
   // even where a simulator misses the reset edge at time zero.
   logic result_clk;
 
   clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (launch || finish || !rst_n),
+    .enable  (finish || report_third || report_sixth || !rst_n),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
+      bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
       bist_map  <= '0;
-    end else if (launch) begin
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
-      bist_map  <= '0;
-    end else begin
-      bist_done <= 1'b1;
+    end else if (finish) begin
+      bist_busy <= 1'b0;
       bist_fail <= |collar_fail;
       bist_map  <= collar_fail;
+    end else if (!running) begin
+      bist_done <= 1'b1;
+    end else if (report_third) begin
+      bist_done <= 1'b0;
+    end else begin
+      bist_busy <= 1'b1;
+      bist_fail <= 1'b0;
+      bist_map  <= '0;
     end
   end
 

@@ -364,6 +364,7 @@ module lauderdale_core #(
 
   // REGISTER FILE
   logic        bist_run;
+  logic        bist_active;
   logic        bist_busy;
   logic [11:0] bist_map;
   logic        ev_bist_end;
@@ -390,6 +391,7 @@ module lauderdale_core #(
     .smp_reset         (smp_reset),
     .bist_run          (bist_run),
     .irq               (irq),
+    .bist_active       (bist_active),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
@@ -476,6 +478,7 @@ module lauderdale_core #(
     .bist_cmp    (bist_cmp),
     .bist_clear  (bist_clear),
     .collar_fail (collar_fail),
+    .bist_active (bist_active),
     .bist_busy   (bist_busy),
     .bist_done   (bist_done),
     .bist_fail   (bist_fail),

@@ -22,6 +22,7 @@ module register_file #(
   output logic             bist_run,          // pulse
   output logic             irq,
   // self-test
+  input  logic             bist_active,
   input  logic             bist_busy,
   input  logic             bist_done,
   input  logic             bist_fail,
@@ -156,7 +157,9 @@ module register_file #(
     end
   end
 
-  assign ready = dp_live & ~bist_busy;
+  // READY falls at a self-test's start, six cycles before BIST_BUSY rises, and rises with
+  // BIST_DONE at its end, three cycles after BIST_BUSY falls, so that no status byte shows both.
+  assign ready = dp_live & ~bist_active;
 
   // ACCESS DECISION
   logic       channel_space;
@@ -551,6 +554,9 @@ module register_file #(
   end
 
   // STATUS
+  // The word to the SPI clock is registered whole. Its bits cross one synchronizer each, and the
+  // self-test sequencer and READY keep the order of the bits that are read together (BIST_DONE
+  // against BIST_BUSY and BIST_FAIL, READY against BIST_BUSY) three cycles apart.
   logic [5:0] status_word;
 
   assign status_word = {refused, res_level != 9'd0, bist_fail, bist_done, bist_busy, ready};

@@ -640,7 +640,8 @@ module sync_tracker (
   // FLAGS AND TIMEOUT
   // The timer counts core cycles since the channel's last window while it is past SEARCH. It
   // stops in IDLE and SEARCH instead of being cleared there, because a channel leaves SEARCH
-  // only by a decision, whose LOAD clears the timer first.
+  // only by a decision, whose LOAD clears the timer first. The timeout is met when the count
+  // reaches or passes the limit, since the host may lower CH_TIMEOUT below the count.
   logic [3:0]       timer_load;
   logic [3:0]       timer_clear;
   logic [3:0]       timer_count;
@@ -697,7 +698,7 @@ module sync_tracker (
         if (timer_load[ch]) begin
           expire_flag[ch] <= 1'b0;
         end else if (timer_count[ch] && !timer_clear[ch]
-                     && (timer_next[ch] == {cfg_timeout[ch], 8'd0})) begin
+                     && (timer_next[ch] >= {cfg_timeout[ch], 8'd0})) begin
           expire_flag[ch] <= 1'b1;
         end
       end

@@ -132,7 +132,7 @@ model = ["views/bondpad_70x70.v"]
 [[extra_bench]]
 top = "extra_tb"
 files = ["tb/bench_pkg.sv", "tb/bench_host_pkg.sv", "tb/extra_runs_pkg.sv", "tb/bench_if.sv", "tb/extra_tb.sv"]
-plusargs = ["+test=latency", "+test=interleave", "+test=unanswered", "+test=slot_reuse"]
+plusargs = ["+test=latency", "+test=interleave", "+test=unanswered", "+test=slot_reuse", "+test=timeout_lower"]
 
 # The holding register of PASS_CYCLES_HI, read in traffic, after each reset and after refused reads.
 [[extra_bench]]
@@ -195,7 +195,7 @@ reason = "Gray-coded FIFO pointers and drop count, of which one bit changes at a
 scheme = "synchroniser"
 from = ["u_core.u_register_file.spi_status"]
 to = ["u_core.u_spi_slave.u_status_sync.meta"]
-reason = "status levels that are each read on their own; a request carries the READY bit that its frame showed"
+reason = "status levels, one synchroniser each; READY, IRQ, RESULT and REFUSED are each read on their own, and the self-test sequencer changes BIST_DONE at least three core cycles apart from BIST_BUSY and BIST_FAIL, and READY three apart from BIST_BUSY, so that a byte shows the bits that are read together from one state; a request carries the READY bit that its frame showed"
 
 [[crossing]]
 scheme = "qualified"

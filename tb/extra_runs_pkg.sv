@@ -24,6 +24,7 @@ package extra_runs_pkg;
         "reset_stopped": test_reset_stopped();
         "unanswered":    test_unanswered();
         "slot_reuse":    test_slot_reuse();
+        "timeout_lower": test_timeout_lower();
         default:         fail({"unknown test ", test_name});
       endcase
       finish_run();
@@ -270,6 +271,66 @@ package extra_runs_pkg;
       counter_equals(REG_PACKET_LOSSES, 0, "PACKET_LOSSES after slots were taken again");
       wait_locked(1, "packet that stayed locked");
       wait_locked(0, "packet on slots 0 to 4");
+    endtask
+
+    // RUN: TIMEOUT LOWERED BELOW THE SILENCE
+    // Channel 0 locks on a packet cut off after three data symbols and then gets no samples.
+    // CH_TIMEOUT stays far above the silence until about SILENCE_UNITS units of it have passed,
+    // and is then lowered below that count. No window can complete after the write, so the packet
+    // must be aborted within a few units of it, not when the silence timer next wraps.
+    localparam int TIMEOUT_HIGH = 240;
+    localparam int TIMEOUT_LOW = 6;
+    localparam int SILENCE_UNITS = 24;
+    localparam int ABORT_UNITS = 4;
+
+    task test_timeout_lower();
+      int state;
+      real unit_ns;
+      real silence_start_ns;
+      real written_ns;
+      real limit_ns;
+      unit_ns = 256.0 * period_ns;
+      chip_reset();
+      configure_channel(0, 7, 1, 16, 2);
+      reg_write(ch_reg(0, CH_TIMEOUT), 16'(TIMEOUT_HIGH));
+
+      // Packet up to its third data symbol, then silence
+      add_packet(0, 7, 1, random_payload(16), .preamble(4), .wanted(1'b0), .data_limit(3));
+      merge_pending();
+      wait_stream_empty();
+      silence_start_ns = $realtime;
+      read_counter(ch_reg(0, CH_STATE), state);
+      if ((state & 7) != 6) begin
+        fail($sformatf("CH_STATE of channel 0 reads %h after the packet's data symbols, expected DATA (6)", state));
+        return;
+      end
+      counter_equals(REG_ABORTS, 0, "ABORTS with the packet locked");
+      check_reg(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS with the packet locked", IRQ_LOST);
+
+      // Lowered limit
+      #(silence_start_ns + SILENCE_UNITS * unit_ns - $realtime);
+      read_counter(ch_reg(0, CH_STATE), state);
+      if ((state & 7) != 6) begin
+        fail($sformatf("CH_STATE of channel 0 reads %h after %0d units of silence under a limit of %0d, expected 6",
+                       state, SILENCE_UNITS, TIMEOUT_HIGH));
+        return;
+      end
+      reg_write(ch_reg(0, CH_TIMEOUT), 16'(TIMEOUT_LOW));
+      written_ns = $realtime;
+      note($sformatf("CH_TIMEOUT lowered from %0d to %0d units after %0.1f units of silence", TIMEOUT_HIGH,
+                     TIMEOUT_LOW, (written_ns - silence_start_ns) / unit_ns));
+
+      // Abort within a few units
+      limit_ns = written_ns + ABORT_UNITS * unit_ns;
+      while ((state & 7) != 1 && $realtime < limit_ns) read_counter(ch_reg(0, CH_STATE), state);
+      if ((state & 7) != 1) begin
+        fail($sformatf("CH_STATE of channel 0 reads %h %0d units after CH_TIMEOUT was lowered below the silence, expected SEARCH (1)",
+                       state, ABORT_UNITS));
+      end else begin
+        note($sformatf("channel 0 in SEARCH %0.1f units after the write", ($realtime - written_ns) / unit_ns));
+      end
+      counter_equals(REG_ABORTS, 1, "ABORTS after CH_TIMEOUT was lowered below the silence");
+      check_reg(REG_IRQ_STATUS, IRQ_LOST, "IRQ_STATUS after CH_TIMEOUT was lowered below the silence", IRQ_LOST);
     endtask
 
     task counter_equals(input logic [6:0] address, input int expected_value, input string what);
