@@ -434,7 +434,7 @@ the test or run that covers it.
        133 MHz
      - sign-off power at both levels (run 043: 9.10 and 10.37 mW)
    * - 32
-     - ``CH_TIMEOUT``, the 5,124-cycle self-test and the two ``clk`` cycles ahead of ``rst_n``
+     - ``CH_TIMEOUT``, the 5,124-cycle self-test and the three ``clk`` cycles ahead of ``rst_n``
        are counted in core cycles, so the host sees them change with the grade.
      - low
      - the interface note gives them in cycles and at both clocks (section Core clock and

@@ -121,8 +121,10 @@ Sample port
 Each channel delivers complex samples at up to 500 ksps as two words, I then Q, each with the
 channel's tag on ``smp_chan``. Words are taken on the rising edge of ``smp_clk`` when ``smp_valid``
 is high. Words of different channels may interleave freely, and words of one channel may arrive
-in any cycles. The port carries at most 32 M words/s. Input setup and hold are given by the
-budgets of 14 ns maximum and 2 ns minimum input delay from the rising edge of ``smp_clk``.
+in any cycles. A channel may also send faster than 500 ksps in bursts, and the chip then counts
+what it loses (``OVERRUNS``, ``SMP_DROPS``, ``PACKET_LOSSES``). The port carries at most 32 M
+words/s. Input setup and hold are given by the budgets of 14 ns maximum and 2 ns minimum input
+delay from the rising edge of ``smp_clk``.
 
 The chip keeps one I/Q phase bit for each channel. It tells whether the next word of that channel
 is an I word, and only ``rst_n`` clears it. Every word with a valid tag toggles the phase bit of its
@@ -130,12 +132,12 @@ channel, also while the word is dropped, so that a word dropped during a soft re
 never swaps I and Q. The chip ignores words on the first two rising edges of ``smp_clk`` after ``rst_n`` rises, phase
 bits included, and the channelizer must start each channel with an I word from the third edge on.
 
-A complex sample is accepted when its Q word arrives and the sample front end is out of reset and
-its FIFO has room. Otherwise both words of the sample are dropped and counted in ``SMP_DROPS``.
-Accepted samples of a channel that is not enabled are discarded later, in the core, without being
-counted. A sample that is not accepted counts as two words, charged when its Q word arrives. An I
-word whose Q word never comes is not counted. ``SMP_DROPS`` can lag the port by up to four
-``smp_clk`` cycles.
+A complex sample is accepted when both its words arrive with the sample front end out of reset and
+its FIFO has room at its Q word. Otherwise both words of the sample are dropped and counted in
+``SMP_DROPS``. Accepted samples of a channel that is not enabled are discarded later, in the core,
+without being counted. A sample that is not accepted counts as two words, charged when its Q word
+arrives. An I word whose Q word never comes is not counted. ``SMP_DROPS`` can lag the port by up
+to four ``smp_clk`` cycles.
 
 SPI
 ---
@@ -221,13 +223,16 @@ take it:
 - A frame that showed ``READY`` = 1 but reaches a datapath that has gone into reset or self-test
   since is refused: it changes nothing, a read returns 0x0000, and ``REFUSED`` is set. The
   host learns of it from the status byte of its next frame.
-- ``REFUSED`` is cleared when the core takes a request whose frame showed ``REFUSED`` = 1.
+- ``REFUSED`` is cleared by the request of any frame that showed it, also one shown not ``READY``,
+  unless that request is itself refused.
 
 A read that the core has not answered by the 16th rising edge returns 0x0000, and so does a
 ``RESULT_DATA`` read cut off by a datapath reset or self-test, which also sets ``REFUSED``. In a
 write frame ``spi_miso`` is 0 in bytes 2 and 3. Edges after the 32nd are ignored. If ``spi_cs_n``
-was already low two ``clk`` cycles before ``rst_n`` rose, the frame is ignored until ``spi_cs_n``
-rises, and ``spi_miso`` is not driven meanwhile.
+was already low three ``clk`` cycles before ``rst_n`` rose, the frame is ignored until ``spi_cs_n``
+rises, and ``spi_miso`` is not driven meanwhile. A frame whose ``spi_cs_n`` fell less than three
+cycles before the rise, or less than one cycle after it, is either ignored or served. When it is
+ignored, ``spi_miso`` can be driven low for up to two ``clk`` cycles after the rise.
 
 Core clock and cycle-counted times
 ----------------------------------
@@ -256,10 +261,14 @@ the grade that it runs:
      - 5,124
      - 44.55 us
      - 38.43 us
+   * - memory self-test, start to the rise of ``bist_done``
+     - 5,127
+     - 44.58 us
+     - 38.45 us
    * - ``spi_cs_n`` low ahead of the rise of ``rst_n`` that blocks the open frame
-     - 2
-     - 17.39 ns
-     - 15.0 ns
+     - 3
+     - 26.09 ns
+     - 22.5 ns
 
 Race outcomes between the sample stream and the core's processing can differ between the grades,
 because the transform and the decoder finish sooner at 133 MHz. A realign that comes after the
@@ -363,8 +372,9 @@ cleared by the datapath reset unless the table says otherwise.
      - D
      - R
      - 0x0000
-     - packets lost at lock because no bin-store slots or no descriptor were free, or
-       because the window grid could not be moved in time
+     - packets lost at lock because no bin-store slots or none of the 8 descriptors were free
+       (each is held from a packet's lock until its slots are freed after its decode or abort),
+       or because the window grid could not be moved in time
    * - 0x0D
      - ``ABORTS``
      - D
@@ -447,7 +457,8 @@ cleared by the datapath reset unless the table says otherwise.
      - RW
      - 0x1000
      - bits 15 to 0: a locked packet is aborted when no window of its channel completes for
-       this many times 256 core cycles (0 disables the timeout)
+       this many times 256 core cycles (0 disables the timeout). While it is 0 no silence is
+       counted. A value written below the silence already counted aborts the packet at once
    * - 0x25 + 8c
      - ``CH_STATE``
      - D
@@ -518,8 +529,45 @@ one from ``RESULT_DATA``, in order.
      - payload byte 2i + 1, or 0 past the end
 
 A record takes 2 + ceil(L / 2) words. A packet's record is written only if that many words are
-free when its decode starts; otherwise it is dropped and counted in ``RECORD_DROPS``. The payload
-is the dewhitened hard decision of the last pass run.
+free when its decode starts; otherwise the packet is not decoded, and its record is dropped and
+counted in ``RECORD_DROPS``. The payload is the dewhitened hard decision of the last pass run.
+
+The table bounds the time from the sample port to the results while every channel stays at or
+below 500 ksps. The bounds cover the worst case: SF9 on all four channels, packets of 96 symbols
+(the maximum length) decoded in four passes, and 8 demapper lanes. The design plan derives them
+(section Decoding, Throughput).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Core cycles
+     - At 115 MHz
+     - At 133 MHz
+   * - a window's last sample at the sample port
+     - the window's effect on ``CH_STATE``
+     - 23,000
+     - 200.0 us
+     - 172.5 us
+   * - a packet's last sample at the sample port
+     - its record in ``RESULT_LEVEL``, with no packet queued ahead
+     - 48,300
+     - 420.0 us
+     - 362.3 us
+   * - a packet's last sample at the sample port
+     - its record in ``RESULT_LEVEL``, with any queue ahead
+     - 49,500
+     - 430.4 us
+     - 371.3 us
+
+Each packet queued ahead of a record, including the one in decode, adds its own decode of
+passes x (symbols x 2^SF / LANES + 40) cycles to the second bound, at most 24,736 cycles (215.1 us
+at 115 MHz, 185.5 us at 133 MHz). The queued packets hold their bin-store slots until decoded, so
+together they never exceed 96 symbols, and the third bound covers any queue. A record that has
+not come by then was dropped (``RECORD_DROPS``) or its packet was lost or aborted
+(``PACKET_LOSSES``, ``ABORTS``). Bursts above 500 ksps add up to one cycle for each sample that
+arrives meanwhile.
 
 Interrupts
 ----------
@@ -533,15 +581,40 @@ Memory self-test
 
 A self-test runs March C- on all twelve SRAMs at the core clock and takes 5,124 core cycles. It is
 started by a rising edge of ``bist_start`` (synchronized to ``clk``; the pin must stay high for 40 ns
-and low for 40 ns) or by a write of 1 to ``CONTROL.BIST_RUN``. A start while a self-test runs is
-ignored. From one idle cycle before the SRAMs' test ports are selected until one idle cycle after,
-the test holds the core datapath and the sample front end in reset, because March C- overwrites
-every word that the slot table, decode queue and result pointers refer to. ``bist_done`` falls
-when the test starts and rises when it ends, with ``bist_fail`` valid. In cycle numbers from the
-start: the datapath is held in reset from cycle 0, the SRAMs' test ports are selected in cycles
-1 to 5,120, and the datapath is released at cycle 5,124. ``bist_fail`` and ``BIST_MAP`` clear when
-a test starts. A ``bist_start`` held high through ``rst_n`` starts nothing: a new rising edge is
-needed. The test writes solid all-0 and all-1 backgrounds, so coupling between neighbouring bits
+and low for 40 ns) or by a write of 1 to ``CONTROL.BIST_RUN``. A start while a self-test runs, or
+before its ``bist_done`` has risen, is ignored. From one idle cycle before the SRAMs' test ports are
+selected until one idle cycle after, the test holds the core datapath and the sample front end in
+reset, because March C- overwrites every word that the slot table, decode queue and result pointers
+refer to. A ``bist_start`` held high through ``rst_n`` starts nothing: a new rising edge is needed.
+
+The host reads the results asynchronously, at the pins and through the status byte, whose bits
+are synchronized one by one. ``bist_done`` therefore changes at least three cycles apart from any
+change of ``bist_fail``, ``BIST_MAP`` and ``BIST_BUSY``, so that whenever it reads high, the other
+three belong to the same test and ``BIST_BUSY`` reads 0. In cycle numbers from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - the datapath is held in reset, and ``READY`` falls
+   * - 1 to 5,120
+     - the SRAMs' test ports are selected
+   * - 3
+     - ``bist_done`` falls
+   * - 6
+     - ``BIST_BUSY`` rises, and ``bist_fail`` and ``BIST_MAP`` clear
+   * - 5,124
+     - the datapath is released, ``BIST_BUSY`` falls, and ``bist_fail`` and ``BIST_MAP`` take the
+       result
+   * - 5,127
+     - ``bist_done`` rises, and ``READY`` rises if no other reset holds the datapath
+   * - 5,128
+     - bit 2 of ``IRQ_STATUS`` is set
+
+``bist_done`` stays low for 5,124 cycles. The word sent to the status byte's synchronizers is
+registered, so it follows these cycles by one. The test writes solid all-0 and all-1 backgrounds, so coupling between neighbouring bits
 is not targeted. After a test the result
 buffer is empty and every channel searches afresh. The configuration survives.
 
@@ -600,6 +673,8 @@ reset to restart the window grid.
 The sample front end leaves reset after the core side of the FIFO, so that no sample written during
 a reset reaches a window after it. After any reset of the datapath every channel searches afresh
 with a new window grid, and no sample that arrived before the reset ended appears in a window.
+A datapath reset or ``rst_n`` ends a locked packet without counting it or setting ``IRQ_STATUS``
+bit 4.
 
 Where requests meet
 -------------------
@@ -634,9 +709,9 @@ Where requests meet
      - reads 0x0000 and changes nothing
    * - SPI access to a datapath register during a reset or self-test
      - as in the SPI section: no effect, and ``REFUSED`` if the frame had shown ``READY``
-   * - configuration write while the channel is locked
+   * - write to ``CH_CONFIG``, ``CH_LENGTH`` or ``CH_SYNC`` while the channel is locked
      - the locked packet is aborted and counted in ``ABORTS``
-   * - ``bist_start`` or ``BIST_RUN`` during a self-test
+   * - ``bist_start`` or ``BIST_RUN`` during a self-test, or before its ``bist_done`` has risen
      - ignored
    * - two packets completed on different channels in one cycle
      - queued in channel order

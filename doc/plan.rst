@@ -338,8 +338,8 @@ peak test. Bins are compared modulo N, and "near" means within one bin.
      - stays while the peak is near ``up``; else, if peak - ``up`` is near 8 x the sync word's high
        nibble, goes to SYNC, else to SEARCH
    * - SYNC
-     - if peak - ``up`` is near 8 x the low nibble, marks the channel's next window for down
-       mode and goes to DOWN, else to SEARCH
+     - if peak - ``up`` is near 8 x the low nibble, goes to DOWN, else to SEARCH. A window is
+       transformed in down mode when its transform starts while its channel is in DOWN
    * - DOWN
      - takes the window's peak as ``down``, computes the offsets and the start of data, reserves
        slots and goes to ALIGN (or to SEARCH when the packet is lost)
@@ -353,7 +353,8 @@ peak test. Bins are compared modulo N, and "near" means within one bin.
 Offsets. With sum = (``up`` + ``down``) mod N and c1 = sum >> 1, the frequency offset c is c1 if
 c1 < N/4, else c1 - N/2. The lag is d = (``up`` - c) mod N and e = d if d < N/2, else d - N. The
 data start is the down window's start + 9N/4 - e, modulo 2^16. The tracker sends it to the sample
-writer, which starts a new window exactly there and drops the partial window it was filling.
+writer, which keeps its grid until the data start, starts a new window exactly there and drops the
+window that it was filling.
 
 A window at a lag within about N/16 of N/2 holds two symbols in nearly equal parts, and the
 sync word may then be missed. The tests keep clear of that case.
@@ -361,13 +362,13 @@ sync word may then be missed. The tests keep clear of that case.
 Further rules:
 
 - Only SEARCH reads the peak test. PREAMBLE, SYNC and DOWN use the peak bin whether or not the
-  window passed it. A window that sends PREAMBLE or SYNC back to SEARCH is counted by SEARCH in
-  the same step.
+  window passed it. A window that sends PREAMBLE, SYNC or DOWN back to SEARCH starts SEARCH's
+  count afresh, at 1 if it has a peak.
 - A window transformed in down mode never counts as an upchirp, and DOWN takes only such a
   window.
-- A channel's sample count starts at 0 with its first sample after a datapath reset and wraps at
-  16 bits. Windows start at 0, N, 2N and so on until a realign, and leaving DATA does not move
-  the grid.
+- A channel's sample count starts at 0 with its first sample after a datapath reset or after the
+  channel is enabled, and wraps at 16 bits. Windows start at 0, N, 2N and so on until a realign,
+  and leaving DATA does not move the grid.
 - The frequency offset applies from the first transform that starts after the lock. It is
   cleared when DATA ends or the packet is lost or aborted.
 - The 2.25 downchirps are two whole downchirps and the first N/4 samples of a third. The data
@@ -443,6 +444,31 @@ A pass reads LANES/16 bin words a cycle, with no bubble between symbols or betwe
 a pass of two or more blocks, so an SF9 symbol takes 512/LANES cycles. The pass cycles are
 counted from a pass's first bin-word read to its last, inclusive, and summed in
 ``PASS_CYCLES``; ``PASS_SYMBOLS`` sums the symbols.
+
+The latency bounds in the interface note (section Result records) add up the worst case, SF9 on
+all four channels at 500 ksps, with 8 lanes at 115 MHz:
+
+- A Q word reaches the sample writer within 16 cycles: one ``smp_clk`` cycle into the FIFO, the
+  pointer synchronizer and the pop.
+- An SF9 window holds the FFT engine for 5,740 cycles without stalls. The dechirp and in-word
+  passes take 512 cycles each, the eight pair passes 4,096, three drains 36, the peak test 11,
+  the tracker's decision 16 and the log pass 512, with 32 cycles of bin-word output and 13 of
+  hand-over between the steps. Each sample
+  written to the banks meanwhile (one in 57.5 cycles) and each bin word that waits for a demapper
+  read costs at most one cycle, so a window takes at most 5,880 cycles, of which 5,310 bring it to
+  the tracker's decision.
+- A full window waits for at most one window of each other channel, because the engine serves
+  the channels in turn and a channel's own previous window has left it (otherwise the new window
+  is an overrun). Four SF9 windows take 23,520 cycles, 20% of an SF9 symbol at 500 ksps.
+- Window to ``CH_STATE``: 16 + 3 x 5,880 + 5,310 = 22,966 cycles, given as 23,000.
+- A pass reads for S x 2^SF / LANES cycles and ends at most 40 cycles later (the first block's
+  prior prefetch, the last block's prior loop and the CRC), so a packet of S symbols decodes
+  within passes x (S x 2^SF / LANES + 40) cycles, 24,736 for 96 SF9 symbols in four passes.
+- Packet to record: 16 + 3 x 5,880 + 5,880 until the last window's bin words are stored, 10 to
+  the decoder, then the decode: 48,282 cycles with the decoder free, given as 48,300. Packets
+  queued ahead add their decodes. Each holds its slots until it is decoded, so the queue never
+  holds more than 96 symbols in 8 packets, which decode within 4 x 96 x 64 + 8 x 160 = 25,856
+  cycles. Any record is therefore visible within 49,402 cycles, given as 49,500.
 
 Memories
 --------
@@ -563,7 +589,9 @@ switched to ``clk`` by clock muxes. Crossings:
    * - core read data to SPI
      - held stable and qualified by the synchronized acknowledge, within the dummy byte
    * - core status to the status byte
-     - two-flop synchronizers on clk_spi
+     - two-flop synchronizers on clk_spi, one per bit; bits that are read together change at least
+       three core cycles apart (``BIST_DONE`` against ``BIST_BUSY`` and ``BIST_FAIL``, ``READY``
+       against ``BIST_BUSY``)
    * - ``SMP_DROPS`` count to core
      - Gray count through two-flop synchronizers
    * - ``rst_n``

@@ -70,6 +70,10 @@ tag and data on the sample port in every cycle in which ``smp_valid`` is low.
        ``smp_clk`` stopped and ``SMP_DROPS`` and ``IRQ_STATUS`` read before it restarts, each
        reset followed by a packet. ``make mutant-compare`` runs it, and the mutation check does
        not (section Mutation check)
+   * - ``test=timeout_lower``
+     - a packet locked in DATA on channel 0 with no samples after its third data symbol, and
+       ``CH_TIMEOUT`` lowered from 240 to 6 units after 27 units of silence: the packet is
+       aborted within 4 units of the write, with ``ABORTS`` 1 and ``IRQ_STATUS`` bit 4
 
 The generated cases other than the workload are streamed at a port word every second ``smp_clk``
 cycle, twice the rate that their files give, since their records depend only on the order of the
@@ -82,7 +86,8 @@ runs on each pass. No option that sign-off takes from the project reaches the si
 options tried in builds of our own saved at most 7% of the instructions. The miss stands in the
 list of open items (signoff/pending).
 
-Separate simulations: the four-state check of the RTL (``make xcheck``), the scan-shift and
+Separate simulations: the four-state check of the RTL (``make xcheck``), the order of the
+self-test's results on the RTL at both core periods (``make bist-status``), the scan-shift and
 self-test simulations of the placed netlist (``make scan-sim``, ``make bist-sim``), and the decode
 counters timed at the SRAM pins (``make macro-timing``, section Decode counters at the SRAM pins).
 
@@ -493,6 +498,15 @@ report of the run existed (integration notes, section Hand-off views).
    * - four-state check (``make xcheck``)
      - a copy of the RTL whose ``irq`` pad takes an unknown value
      - ``irq x, bist_done 0, bist_fail 0 after reset``, ``XCHECK FAIL``
+   * - self-test result order (``make bist-status``)
+     - release 1.3's RTL, whose sequencer changes ``bist_done``, ``bist_fail`` and ``BIST_BUSY`` on
+       one edge
+     - ``BIST STATUS FAIL: 21 errors`` at both periods, the first ``READY goes 0 with BIST_BUSY
+       moves 001 over this edge and the two before`` (run 044)
+   * - extra bench ``test=timeout_lower``
+     - release 1.3's RTL, which compares the silence with ``CH_TIMEOUT`` for equality
+     - ``BENCH FAIL: 3 errors in timeout_lower``: ``CH_STATE`` still 6 four units after the write
+       (run 044)
    * - clock report (``make final-clocks``)
      - the final DEF with the prior memory's ``A_CLK`` cut from its net
      - ``FLW-0982 no clock arrival at u_core.u_prior_mem.u_macro/A_CLK or its read registers``
