@@ -21,8 +21,11 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # laypnr builds the latency set on a clock pin into its tree as skew only with this option of its
 # own, which the clock tree hook passes on. The SRAMs' lead rests on it. Without a bound on skew the
 # tree spends skew on timing: -max_skew 0.12 brought clk_core skew at placement estimates from 0.186
-# to 0.156 ns at slow (run 038).
-TREE_SKEW_ARGS := -latency_as_skew -max_skew 0.12
+# to 0.156 ns at slow (run 038). Below the tree's own skew the bound is paid in delay buffers: on
+# run 044's placement 0.12 padded the leaves with 613 of them, 1,093 core tree buffers and
+# 14.9 mW of clock power at 133 MHz for 0.113 ns between talking registers, where 0.16 built 501
+# buffers for 0.117 ns. Release 1.3's tree stood at 0.157 ns under the bound of 0.12.
+TREE_SKEW_ARGS := -latency_as_skew -max_skew 0.16
 
 # laypnr's tree builder takes the slew to aim at (CTS_MAX_SLEW) by an option of its own.
 TREE_SLEW_OPTION := -max_slew
