@@ -200,9 +200,20 @@ final: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
 	$(ORFS) finish
 	test -s $(RESULTS)/6_1_merged.gds
+	$(MAKE) --no-print-directory merge-check
 	$(call stage_reports,6_final,STAGE_DEF=$(RESULTS)/6_final.def,$(ROUTED_TIMING))
 
 $(RESULTS)/6_final.v $(RESULTS)/6_1_merged.gds: $(RESULTS)/6_final.def
+
+# KLayout finds the cells' LEF through paths relative to the objects folder, written when that
+# folder is made. In a copy of the folder at another depth it misses them, warns and places every
+# cell as an empty box at the DEF location, so flipped rows land one row off (run 045).
+.PHONY: merge-check
+
+merge-check:
+	test -s $(FLOW_BUILD)/logs/6_1_merge.log
+	if grep -m 3 'Macro not found in LEF file' $(FLOW_BUILD)/logs/6_1_merge.log; then \
+	  echo "MERGE CHECK FAIL: the stream merge placed cells without their LEF"; exit 1; fi
 
 # EQUIVALENCE
 # EQ_STAGE names the netlist to prove against the RTL: the placed one in CI, the final one at
