@@ -15,6 +15,12 @@ unset_dont_use $::env(CTS_DONT_USE)
 # the global route by a track beside bin bank 5, at 0.1 ns a millimetre too. A miss of 0.3 ns
 # leaves the port skew in shift well under release 1.1's 0.667 ns.
 #
+# The SPI registers are aimed 0.25 ns ahead of the core mean. spi_miso is launched on the falling
+# edge and has half the shift period, less its 10 ns output delay and a pad of 4.7 ns, so its slack
+# in shift follows the SPI clock's arrival, which repair cannot move: aimed at the mean, run 045 left
+# it at 0.000 ns under the platform's cell views and -0.044 ns under the kit's later ones, where
+# release 1.3's taps, 0.223 ns ahead, left it 0.11 ns.
+#
 # The arrivals are taken as sign-off takes them in shift: under the shift constraints, in which clk
 # reaches every domain through the test clock muxes alone, as the midpoint of early and late at the
 # slow corner, where the port skew binds. Runs 040 and 041 read them under the flow's constraints,
@@ -112,9 +118,9 @@ foreach net [$block getNets] {
 # cannot know.
 set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
 set ::tap_cost_per_mm 0.25
-foreach {mux clock} {u_core.u_clock_reset.u_smp_clock_mux.u_mux clk_smp u_core.u_clock_reset.u_spi_clock_mux.u_mux clk_spi} {
+foreach {mux clock lead} {u_core.u_clock_reset.u_smp_clock_mux.u_mux clk_smp 0.0 u_core.u_clock_reset.u_spi_clock_mux.u_mux clk_spi 0.25} {
   set test_input [[$block findInst $mux] findITerm A1]
-  set target [expr {$core_mean - [mean_shift_arrival $clock] + [shift_arrival [get_pins $mux/A1]]}]
+  set target [expr {$core_mean - $lead - [mean_shift_arrival $clock] + [shift_arrival [get_pins $mux/A1]]}]
   # The buffer and its net are named apart, because the SPEF reader takes a node of a net that shares
   # an instance's name for a pin of that instance and drops the net's parasitics.
   set tap [odb::dbInst_create $block $tap_master ${clock}_test_buffer]
@@ -143,7 +149,7 @@ foreach {mux clock} {u_core.u_clock_reset.u_smp_clock_mux.u_mux clk_smp u_core.u
     $tap setLocation {*}[[$driver getInst] getLocation]
     $tap setPlacementStatus PLACED
     estimate_parasitics -placement
-    set offset [expr {[mean_shift_arrival $clock] - $core_mean}]
+    set offset [expr {[mean_shift_arrival $clock] - $core_mean + $lead}]
     set cost [expr {abs($offset) + $::tap_cost_per_mm * $distance / 1.0e6}]
     if {$kept eq "" || $cost < [lindex $kept 4]} { set kept [list $offset $net $distance $driver $cost] }
     set target [expr {$target - $offset}]
