@@ -1205,43 +1205,59 @@ register of the same clock in the fan-in of its D pin. The spread over all regis
 earlier releases gave as the skew, bounds it from above. In shift the sample and SPI domains clock
 through their test clock muxes, each fed from the core tree net whose arrival, read under the
 shift constraints at slow, leads the core registers' mean by the delay of the mux and its domain's
-tree. A net's miss of that aim and its distance from the mux are weighed at 0.25 ns a millimetre,
-since a long tap wire crowds the spine (run 042).
+tree. The SPI registers are aimed 0.25 ns ahead of the mean, because ``spi_miso`` is launched on
+the falling edge and its shift output path, half a period less the 10 ns output delay, takes its
+slack from their arrival (run 045). A net's miss of that aim and its distance from the mux are
+weighed at 0.25 ns a millimetre, since a long tap wire crowds the spine (run 042).
+
+The tree builder builds the SRAM lead and the gated banks' delays as skew under a skew bound of
+0.16 ns. Below the skew that a tree reaches on its own, the bound is paid in delay buffers at the
+leaves: at 0.12 ns the layout of run 044 took 613 of them and 4.6 mW more clock power at 133 MHz
+for 0.004 ns between talking registers at the placement estimates.
 
 The bench keeps its twelve runs. The grade's level names its own design description
 (design_133.json, ``clk`` at 7.5 ns), so its runs, gate-level runs and power workload run at
 7.5 ns, while the specification's run at 8.695 ns. The holding register's test is an extra bench
 at both levels.
 
-Against these budgets, the release layout (runs 042 and 043) measured at slow:
+Against these budgets, the layout of the current RTL (run 046) measured at slow, beside
+release 1.3's (run 043):
 
 .. list-table::
    :header-rows: 1
 
    * - Budget at 7.5 ns
      - Aim
+     - Run 046
      - Run 043
    * - register to register
      - 0.375 ns margin
+     - 0.696 ns
      - 0.668 ns
    * - SRAM read
      - 0.375 ns margin, lead about 0.69 ns
+     - 0.871 ns, least lead 0.789 ns (0.300 ns at fast)
      - 0.902 ns, least lead 0.894 ns (0.373 ns at fast)
    * - SRAM inputs
      - what the lead leaves
+     - 1.705 ns
      - 1.332 ns
    * - clk_core skew between registers that talk
      - about 0.15 ns
+     - 0.177 ns (0.090 ns at fast), not met
      - 0.193 ns (0.096 ns at fast), not met
    * - clock network
      - 11.6 mW (10 mW at 115 MHz)
+     - 10.30 mW (9.04 mW)
      - 10.37 mW (9.10 mW)
    * - power, IR drop, electromigration
      - about 36 mW, 0.33%, 48% and 30.5%
-     - 34.02 mW, 0.40%, 50.1% (a cell pin) and 32.4% (a grid wire)
+     - 33.74 mW, 0.38%, 46.4% (a cell pin) and 32.0% (a grid wire)
+     - 34.02 mW, 0.40%, 50.1% and 32.4%
    * - cell area at the first placement
      - about 999,000 um2
-     - 828,181 um2 (892,021 um2 after layout, 58.6%)
+     - 824,090 um2 (888,337 um2 after layout, 58.5%)
+     - 828,181 um2 (892,021 um2, 58.6%)
 
 Release 1.2 ECO
 ---------------

@@ -503,6 +503,11 @@ report of the run existed (integration notes, section Hand-off views).
        one edge
      - ``BIST STATUS FAIL: 21 errors`` at both periods, the first ``READY goes 0 with BIST_BUSY
        moves 001 over this edge and the two before`` (run 044)
+   * - stream merge (``make merge-check``)
+     - the merge log of run 045's first stream, merged from a deeper folder whose relative LEF
+       paths missed the cells
+     - ``MERGE CHECK FAIL: the stream merge placed cells without their LEF``, after the first
+       three of its 77 warnings (run 045)
    * - extra bench ``test=timeout_lower``
      - release 1.3's RTL, which compares the silence with ``CH_TIMEOUT`` for equality
      - ``BENCH FAIL: 3 errors in timeout_lower``: ``CH_STATE`` still 6 four units after the write

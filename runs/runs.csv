@@ -41,3 +41,6 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 041,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),layout at 7.5 ns with the test mux fix; whole sign-off at both levels with the record written,0.000,0.000,0.071,,0,0,888541,58.5,lauderdale SIGNOFF OPEN on release 1.1's three listed items; lauderdale_133 FAIL on test=meet's consequences (gatesim coverage mutants; listed after the run); margins at 7.5 ns register 0.584 SRAM read 0.917 ns; lead 0.905 ns slow; skew 0.241 ns slow (missed); power 31.12 and 33.86 mW; clock 9.07 and 10.33 mW; IR 0.35 and 0.39%; every own check passes
 042,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),test clock tap trials g1 to g8 from run 041's placement and the last one to the finished stream,0.000,0.000,0.066,,1,0,892021,58.6,taps now chosen under the shift constraints at slow with distance weighed; sample registers in shift -0.162 ns from the core mean at slow (run 041 +1.086); clock report gives the skew between talking registers (0.193 ns slow; spread 0.245); power recovery changed no cell; one track of global route overflow on one edge routed with 0 markers
 043,RTL of release 1.1 with the holding register (34043 cells at 7.5 ns),release 1.3 make signoff from a clean clone of 85d6937,0.000,0.000,0.066,,1,0,892021,58.6,both levels SIGNOFF OPEN on listed items only (lauderdale: mutants routing electrical; lauderdale_133: also bench coverage mutants gatesim from test=meet); same layout as run 042; margins at 7.5 ns register 0.668 SRAM read 0.902 ns; port skew in shift 0.454 ns; power 31.28 and 34.02 mW; IR 0.36 and 0.40%; EM 50.1% cell pin; every own check and hand-off check passes; 152 min 15 s
+044,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),layout at 7.5 ns from synthesis with the release's settings; whole sign-off at both levels,0.000,0.000,0.056,,1,0,897551,58.7,both levels SIGNOFF OPEN on listed items only; skew bound 0.12 ns padded the core tree with 613 delay buffers: clock power 13.05 and 14.94 mW and power 34.87 and 38.25 mW against 9.10/10.37 and 31.28/34.02 in release 1.3; timing under the kit's later cell views -0.006 ns at spi_miso in shift; 70 min 57 s
+045,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),run 044's placement from the clock tree with the skew bound at 0.16 ns; sign-off stopped after the own checks,0.000,0.000,0.067,,1,0,,,core tree 501 buffers; clock power 9.06 and 10.32 mW and power 30.97 and 33.71 mW summed from sign-off's power tables; stream merge from a deeper folder missed the cells' LEF and failed LVS (merge redone and make merge-check added); timing under the kit's later cell views -0.044 ns at spi_miso in shift (SPI registers 0.086 ns after the core mean in shift); cell area not reported because the run was stopped
+046,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),run 044's placement from the clock tree with the SPI shift tap aimed 0.25 ns ahead; whole sign-off at both levels with the record written,0.000,0.000,0.067,,1,0,888337,58.5,both levels SIGNOFF OPEN on listed items only (lauderdale: mutants routing electrical; lauderdale_133: also bench coverage mutants gatesim from test=meet); margins at 7.5 ns register 0.696 SRAM read 0.871 ns; talking-register skew 0.177 ns slow; power 31.00 and 33.74 mW; clock 9.04 and 10.30 mW; IR 0.34 and 0.38%; EM 46.4% cell pin; every own check and hand-off check passes; 69 min 58 s
