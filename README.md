@@ -303,7 +303,7 @@ reports at both core periods. The results below are run 046's:
 | Every cell's LEF found by the stream merge | `make merge-check` (part of `make final`) | passes |
 | Pad order and bond-pad centres against the plan | `make pad-table-check` | passes in CI on the placed DEF; the table stands in the integration notes |
 | Hand-off views read back | `make handoff` (`make handoff-check`) | passes: abstract, netlists, supplies, SPEF at each corner, timing model against flat timing, each level's constraints against its sign-off slack |
-| Prior loop and demapper pass at the SRAM pins equal to the chip's counters | `make macro-timing`, `make macro-timing-netlist` | not run on run 046's build; run 043's build passed (loops of 21 to 23 cycles, passes of 255 and 1,151 cycles) |
+| Prior loop and demapper pass at the SRAM pins equal to the chip's counters | `make macro-timing`, `make macro-timing-netlist` | passes on the RTL and on the final netlist: loops of 21 to 23 cycles, passes of 255 and 1,151 cycles (run 046's build, after its sign-off) |
 | Pin comparison of the mutant survivors, and the extra bench runs that catch them on the RTL | `make mutant-compare` | not run for this layout; release 1.1's comparison (run 029) stands for the same survivors |
 | Clock tree cells by part and role, with their power | `make clock-structure` | a report: 1,860 tree buffers, none over fanout 8, 9.04 mW at 115 MHz (run 046's build, after its sign-off) |
 
