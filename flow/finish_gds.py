@@ -119,10 +119,11 @@ grid_holder = grid_layout.create_cell("lauderdale_fill")
 to_grid = db.ICplxTrans(dbu / GRID_UM)
 
 
-def fill(name, patterns, sources, blocked, top_only=False):
+def fill(name, patterns, spaces, sources, blocked, top_only=False):
     """Fill the die inside the seal ring tile by tile. The first pattern lies on one grid over the
     whole die. Each further one takes what the patterns before it left, placed per polygon, and keeps
-    its space off the tile's edges, where the next tile's fill may reach."""
+    its space off the tile's edges, where the next tile's fill may reach. Spaces lists each fill layer
+    with the least space that its fill shapes keep from each other."""
     cells = []
     for at, (shapes, size, space) in enumerate(patterns):
         cell = grid_layout.create_cell(f"{name}_{at}")
@@ -147,8 +148,39 @@ def fill(name, patterns, sources, blocked, top_only=False):
                                     db.DVector(step[0], 0).to_itype(GRID_UM), db.DVector(0, step[1]).to_itype(GRID_UM),
                                     origin, left, margin.to_itype(GRID_UM), None)
             area = left.transformed(to_grid.inverted())
+    removed = clear_close_fill(cells, spaces)
     placed = [sum(parent.inst().size() for parent in cell.each_parent_inst()) for cell, _, _ in cells]
-    log(f"{name}: {' + '.join(map(str, placed))} fill cells")
+    log(f"{name}: {' + '.join(map(str, placed))} fill cells, {removed} taken out for space")
+
+
+def fill_markers(layer_index, space):
+    """Places where fill shapes of one layer stand closer than the space, as edge pairs."""
+    shapes = db.Region(grid_holder.begin_shapes_rec(layer_index))
+    return shapes.space_check(int(round(space / GRID_UM)))
+
+
+def clear_close_fill(cells, spaces):
+    """Take out every fill cell that stands closer to another than the kit's least fill space on one of
+    its layers. A pattern after the first is placed per polygon of the area that the patterns before it
+    left, each polygon with an origin of its own, so cells of two neighbouring polygons are not held
+    to the pattern's space and can come closer than the rule allows. Both cells of such a pair go."""
+    indexes = {cell.cell_index() for cell, _, _ in cells}
+    for instance in [each for each in grid_holder.each_inst()
+                     if each.cell_index in indexes and each.is_regular_array()]:
+        instance.explode()
+    close = {}
+    for (number, datatype), space in spaces:
+        for pair in fill_markers(grid_layout.layer(number, datatype), space).each():
+            for instance in grid_holder.each_touching_inst(pair.bbox()):
+                if instance.cell_index in indexes:
+                    close[(instance.cell_index, instance.trans.disp.x, instance.trans.disp.y)] = instance
+    for instance in close.values():
+        instance.delete()
+    for (number, datatype), space in spaces:
+        left = fill_markers(grid_layout.layer(number, datatype), space).count()
+        if left:
+            raise RuntimeError(f"{left} places of layer {number}/{datatype} fill closer than {space} um remain")
+    return len(close)
 
 
 # FRONT END
@@ -168,16 +200,18 @@ front_sources = [(layer(1), rule["AFil_c1"]), (layer(1, NOFILL), 0), (layer(5), 
                  (layer(5, NOFILL), 0), (layer(6), rule["AFil_c"]), (layer(31), rule["AFil_d"]),
                  (layer(26), rule["AFil_e"]), (layer(46, 21), rule["AFil_i"])]
 bond_pads = db.Region(chip.begin_shapes_rec(layer(41))).sized(um(rule["Pad_d1R"]))
-fill("lauderdale_fill_front", front, front_sources, cell_outlines.sized(um(rule["AFil_i"])) + bond_pads,
-     top_only=True)
+# The kit's extra rules keep Activ fill 0.42 um apart (AFil.b) and GatPoly fill GFil.c apart.
+front_spaces = [((1, FILLER), 0.42), ((5, FILLER), rule["GFil_c"])]
+fill("lauderdale_fill_front", front, front_spaces, front_sources,
+     cell_outlines.sized(um(rule["AFil_i"])) + bond_pads, top_only=True)
 
 # METAL1 TO METAL5
 # Metal1 and Metal2 start with the largest square that MFil.a2 allows (5 um), the upper layers, whose
 # wiring and memories already bring more metal, with the kit's MFil_size bar, both at MFil_space.
-# Smaller shapes down to the least width MnFil.a1 (1 um) then take the gaps between wires, where
-# most of the core's fill goes, at MFil.c (0.42 um), which is also the kit's least space between fill
-# shapes (MnFil.b). Long shapes lie along the layer's routing direction (Metal1 horizontal). Fill
-# keeps MFil.c to the metal of its own layer and MFil.d to TRANS.
+# Smaller shapes down to the kit's MFil_a1 (2 um; its extra rules allow 1 um, MnFil.a1) then take the
+# gaps between wires, where most of the core's fill goes, at MFil.c (0.42 um), which is also the
+# kit's least space between fill shapes (MnFil.b). Long shapes lie along the layer's routing
+# direction (Metal1 horizontal). Fill keeps MFil.c to the metal of its own layer and MFil.d to TRANS.
 unit, space = rule["MFil_a1"], rule["MFil_c"]
 for at, (name, number) in enumerate(METALS[:5]):
     first = (rule["MFil_a2"],) * 2 if at < 2 else (rule["MFil_size_x"], rule["MFil_size_y"])
@@ -187,7 +221,8 @@ for at, (name, number) in enumerate(METALS[:5]):
     patterns = [([((number, FILLER), (0, 0, *size))], size, (gap, gap)) for size, gap in zip(sizes, gaps)]
     sources = [(layer(number, datatype), space) for datatype in (0, 2, FILLER, SLIT)]
     sources += [(layer(number, NOFILL), 0), (layer(160), 0), (layer(26), rule["MFil_d"])]
-    fill(f"lauderdale_fill_{name.lower()}", patterns, sources, memory_outlines[at].sized(um(space)))
+    fill(f"lauderdale_fill_{name.lower()}", patterns, [((number, FILLER), space)], sources,
+         memory_outlines[at].sized(um(space)))
 
 # TOPMETAL1 AND TOPMETAL2
 # TopMetal fill is TMnFil_size (5 x 10 um), laid along the straps, at TMnFil_b from other fill and
@@ -200,7 +235,7 @@ for at, (name, number) in enumerate(METALS[5:], start=5):
     sources = [(layer(number, datatype), rule[f"{prefix}_c"]) for datatype in (0, 2, FILLER, SLIT)]
     sources += [(layer(number, NOFILL), 0), (layer(160), 0), (layer(26), rule[f"{prefix}_d"])]
     fill(f"lauderdale_fill_{name.lower()}", [([((number, FILLER), (0, 0, *size))], size, (gap, gap))],
-         sources, memory_outlines[at].sized(um(rule[f"{prefix}_c"])))
+         [((number, FILLER), gap)], sources, memory_outlines[at].sized(um(rule[f"{prefix}_c"])))
 
 # FINISHED STREAM
 # The fill is flattened into its cell, since the kit's density deck took about five times as long on

@@ -11,7 +11,9 @@ set core [$block getCoreArea]
 set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set gap [expr {round(3.0 * $micron)}]
-set widest [expr {round(40.0 * $micron)}]
+# A strap is at most 28 um wide: above 30 um the kit asks for slits in TopMetal1 and TopMetal2
+# (rules Slt.c.TM1 and Slt.c.TM2), and neither the ring nor a pad's landing is as wide.
+set widest [expr {round(28.0 * $micron)}]
 
 # TopVia2 arrays that fill a box, added to a special wire. The box is split around the vias that the
 # grid already has on TopVia2, with a cut spacing to spare, because a pad strap lies across the end
