@@ -92,7 +92,7 @@ $(RESULTS)/6_final.gds: $(FINISH_DIR)/6_final.gds
 # even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORES ?= 6
 SIGNOFF_CHECKS := xcheck bist-status final-equivalence final-scan-sim final-bist-sim final-clocks final-margins \
-  revision-timing final-floorplan strap-vias handoff-views
+  revision-timing final-floorplan strap-vias wide-space handoff-views
 SIGNOFF_AFTER := em-check handoff-check
 
 signoff: $(RESULTS)/6_final.gds
@@ -216,6 +216,14 @@ revision-timing-sessions:
 
 final-floorplan:
 	python3 scripts/check_floorplan.py $(RESULTS)/6_final.def --config flow/config.mk
+
+# SPACE BESIDE WIDE TOPMETAL2 LINES
+# The kit's recommended space beside a wide TopMetal2 line (rule TM2.bR) in the finished stream,
+# which sign-off's drc does not report.
+.PHONY: wide-space
+
+wide-space:
+	cd $(ROOT) && klayout -b -r scripts/wide_space.py -rd gds=$(RESULTS)/6_final.gds -rd top=lauderdale_chip
 
 # SRAM STRAP VIAS
 # Every supply pin shape of every SRAM must carry the full Via4 array that its width and its strap
