@@ -259,7 +259,7 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch holds shift data for half a cycle where a chain passes between clock trees"
 
 # DECKS
-# The kit's extra rules run on one core and take over an hour on this die. A release leaves them
-# out above 10,000 cells, and every run prints that they were left out.
+# The kit's extra rules hold the fill's spaces and the slits that wide top metal needs, so every run
+# checks them, at both levels, though they take most of an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
