@@ -14,14 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The ring lies in the gap of about 40 um between core and pads, VDD outside, and is strapped to
 # the twelve core supply pads after the grid is built. Its two 10 um wires run beside each other
-# along every side, so they stand 5 um apart, the kit's recommended space beside a TopMetal2 line
-# wider than 5 um over a run of more than 50 um (rule TM2.bR). Straps cross the core on the two thick top
-# metals, and the Metal1 rails reach them through via stacks at each TopMetal1 strap. Those stacks
+# along every side. On TopMetal2 (south and north) they stand 5 um apart, the kit's recommended space
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR). On TopMetal1
+# (east and west), which has no such rule, they stay 3 um apart, since the Metal1 rails end on those
+# wires and moving the outer one 2 um out changed the placement. Straps cross the core on the two
+# thick top metals, and the Metal1 rails reach them through via stacks at each TopMetal1 strap. Those stacks
 # take more than half of the Metal2 to Metal5 tracks of every gcell that they cross, so the
 # TopMetal1 straps stand CORE_STRAP_PITCH apart, as far as the drop budget allows, and each stack
 # is two cuts wide rather than the strap's full width. A rail carries little current into a stack.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2} -starts_with GROUND
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} -core_offsets 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $::env(CORE_STRAP_PITCH) -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 67.2 -offset 20.0 -extend_to_core_ring
