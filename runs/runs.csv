@@ -44,3 +44,5 @@ run,design,stage,setup_wns_ns,setup_tns_ns,hold_worst_ns,gpl_overflow,grt_overfl
 044,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),layout at 7.5 ns from synthesis with the release's settings; whole sign-off at both levels,0.000,0.000,0.056,,1,0,897551,58.7,both levels SIGNOFF OPEN on listed items only; skew bound 0.12 ns padded the core tree with 613 delay buffers: clock power 13.05 and 14.94 mW and power 34.87 and 38.25 mW against 9.10/10.37 and 31.28/34.02 in release 1.3; timing under the kit's later cell views -0.006 ns at spi_miso in shift; 70 min 57 s
 045,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),run 044's placement from the clock tree with the skew bound at 0.16 ns; sign-off stopped after the own checks,0.000,0.000,0.067,,1,0,,,core tree 501 buffers; clock power 9.06 and 10.32 mW and power 30.97 and 33.71 mW summed from sign-off's power tables; stream merge from a deeper folder missed the cells' LEF and failed LVS (merge redone and make merge-check added); timing under the kit's later cell views -0.044 ns at spi_miso in shift (SPI registers 0.086 ns after the core mean in shift); cell area not reported because the run was stopped
 046,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),run 044's placement from the clock tree with the SPI shift tap aimed 0.25 ns ahead; whole sign-off at both levels with the record written,0.000,0.000,0.067,,1,0,888337,58.5,both levels SIGNOFF OPEN on listed items only (lauderdale: mutants routing electrical; lauderdale_133: also bench coverage mutants gatesim from test=meet); margins at 7.5 ns register 0.696 SRAM read 0.871 ns; talking-register skew 0.177 ns slow; power 31.00 and 33.74 mW; clock 9.04 and 10.30 mW; IR 0.34 and 0.38%; EM 46.4% cell pin; every own check and hand-off check passes; 69 min 58 s
+047,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),whole flow from the floorplan with the core ring's wires 5 um apart on both top metals; pad straps at most 28 um; finish stage takes out close fill; sign-off with the kit's extra rules stopped after 60 min,0.000,0.000,0.064,,,0,,,extra rules passed drc at the specification's level (3536 s); make wide-space passes; the outer TopMetal1 ring wire moved 2 um and the placement changed (149713 of 184693 cell instances): talking-register skew 0.239 ns and spread 0.269 ns at slow against 0.177 and 0.214; dropped for run 048
+048,RTL with the CH_TIMEOUT and self-test result mends (33563 cells at 7.5 ns),whole flow from the floorplan with the core ring's TopMetal2 wires 5 um apart and its TopMetal1 wires 3 um apart; pad straps at most 28 um; finish stage takes out close fill; whole sign-off at both levels with the kit's extra rules and the record written,0.000,0.000,0.067,,1,0,888337,58.5,both levels SIGNOFF OPEN on listed items only with the extra rules passing drc (3723 and 3717 s); every cell and every shape from Metal1 to TopVia1 as in run 046; make wide-space passes; IR 0.35 and 0.39%; EM 46.3% cell pin; every other figure run 046's; every own check and hand-off check passes; 91 min 3 s
