@@ -390,7 +390,7 @@ the test or run that covers it.
        0.1 ns more effective lead at slow, paid from the SRAM inputs, with the macro's gate on the
        branch of its read flops, a low ``A_CLK`` slew and one short wire from each ``A_DOUT`` bit
      - the grade's sign-off slack; ``make final-margins`` and ``make final-clocks`` at slow and
-       fast (run 046: SRAM read margin 0.871 ns at 7.5 ns, least lead 0.789 ns at slow and 0.300 ns
+       fast (run 048: SRAM read margin 0.871 ns at 7.5 ns, least lead 0.789 ns at slow and 0.300 ns
        at fast; the macros' gates are not yet on their read flops' branch)
    * - 27
      - Modes and the power window in one shared sign-off file cannot pass both levels, because
@@ -401,7 +401,7 @@ the test or run that covers it.
      - signoff/common.toml holds the settings of both levels and no limits or modes; each level's
        file holds its locked limits, its modes with the SDC's ``CORE_PERIOD`` and its power
        window
-     - both levels' sdc, slack, power and ir checks in ``make signoff`` (run 046: each passed at
+     - both levels' sdc, slack, power and ir checks in ``make signoff`` (run 048: each passed at
        both levels)
    * - 28
      - The bench already has the command's most of twelve runs, so a workload run at 7.5 ns and
@@ -410,14 +410,14 @@ the test or run that covers it.
      - the grade's level names its own design description (design_133.json, ``clk`` at 7.5 ns),
        so its twelve runs and the power workload run at 7.5 ns; the holding register's test is an
        extra bench at both levels
-     - the bench check at both levels; CI (run 046: 17 of 17 at 8.695 ns; 16 of 17 at 7.5 ns,
+     - the bench check at both levels; CI (run 048: 17 of 17 at 8.695 ns; 16 of 17 at 7.5 ns,
        ``test=meet`` listed)
    * - 29
      - Electromigration checked once would read the specification's current tables, about 16%
        below the grade's.
      - medium
      - ``make em-check`` reads the grade's current tables
-     - ``make em-check`` in ``make signoff`` (run 046: passes, worst cell pin 46.4% of the
+     - ``make em-check`` in ``make signoff`` (run 048: passes, worst cell pin 46.3% of the
        derated limit)
    * - 30
      - Utilization after layout of about 61% sits on the floorplan check's bar, and the area
@@ -426,13 +426,13 @@ the test or run that covers it.
      - cell area may grow by at most about 12.9% (to about 999,000 um2), measured at the first
        placement
      - ``make check-floorplan`` and the first placement's cell area (824,090 um2, run 044; 58.5%
-       after layout, run 046)
+       after layout, run 048)
    * - 31
      - The clock network at 133 MHz takes about 10.55 mW with release 1.1's tree, over 10 mW.
      - medium
      - the budget is release 1.1's energy per cycle: at most 10 mW at 115 MHz and 11.6 mW at
        133 MHz
-     - sign-off power at both levels (run 046: 9.04 and 10.30 mW)
+     - sign-off power at both levels (run 048: 9.04 and 10.30 mW)
    * - 32
      - ``CH_TIMEOUT``, the 5,124-cycle self-test and the three ``clk`` cycles ahead of ``rst_n``
        are counted in core cycles, so the host sees them change with the grade.
@@ -446,4 +446,4 @@ the test or run that covers it.
        and sample domains could skew by more than one core period.
      - medium
      - every SDC number that follows from the core period is computed from ``CORE_PERIOD``
-     - the grade's sdc, constrained and crossings checks (run 046: each passed)
+     - the grade's sdc, constrained and crossings checks (run 048: each passed)

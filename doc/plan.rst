@@ -817,17 +817,19 @@ chain changes clock tree and no chain ending on a synchronizer's first stage.
 Power grid
 ----------
 
-A core ring on TopMetal1 and TopMetal2 (10 um wide, 3 um apart, 5 um off the core) joins the six
-VDD and six VSS pads, each through a strap of its own up to 40 um wide, since the flow's pad
-connection reached only two of them. TopMetal1 straps run vertically (4 um at a 134.4 um pitch
-since release 1.1, 67.2 um before) and TopMetal2 straps horizontally (6 um at 67.2 um), Metal1
-follows the cell rows, and each SRAM gets
-Metal5 straps of its own (below).
+A core ring on TopMetal1 and TopMetal2 (10 um wide, 5 um off the core) joins the six VDD and six
+VSS pads, each through a strap of its own, since the flow's pad connection reached only two of them.
+The ring's two TopMetal2 wires (south and north) stand 5 um apart, the kit's recommended space
+beside a TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR), its TopMetal1
+wires (east and west) 3 um, and each pad strap is at most 28 um wide, since the kit asks for slits
+in top metal wider than 30 um (Slt.c.TM1, Slt.c.TM2). TopMetal1 straps run vertically (4 um at a
+134.4 um pitch since release 1.1, 67.2 um before) and TopMetal2 straps horizontally (6 um at
+67.2 um), Metal1 follows the cell rows, and each SRAM gets Metal5 straps of its own (below).
 
 .. figure:: images/power_grid.png
    :width: 600
 
-   The grid of the final layout of run 031 from Metal5 up: TopMetal1 straps upright, TopMetal2
+   The grid of the final layout of run 048 from Metal5 up: TopMetal1 straps upright, TopMetal2
    straps across, the SRAMs' Metal5 straps, the core ring and the pad straps, with the VDD pads in
    red and the VSS pads in green. The Metal1 rails are left out.
 
@@ -1220,7 +1222,7 @@ The bench keeps its twelve runs. The grade's level names its own design descript
 7.5 ns, while the specification's run at 8.695 ns. The holding register's test is an extra bench
 at both levels.
 
-Against these budgets, the layout of the current RTL (run 046) measured at slow, beside
+Against these budgets, the layout of the current RTL (run 048) measured at slow, beside
 release 1.3's (run 043):
 
 .. list-table::
@@ -1228,7 +1230,7 @@ release 1.3's (run 043):
 
    * - Budget at 7.5 ns
      - Aim
-     - Run 046
+     - Run 048
      - Run 043
    * - register to register
      - 0.375 ns margin
@@ -1252,7 +1254,7 @@ release 1.3's (run 043):
      - 10.37 mW (9.10 mW)
    * - power, IR drop, electromigration
      - about 36 mW, 0.33%, 48% and 30.5%
-     - 33.74 mW, 0.38%, 46.4% (a cell pin) and 32.0% (a grid wire)
+     - 33.74 mW, 0.39%, 46.3% (a cell pin) and 32.0% (a grid wire)
      - 34.02 mW, 0.40%, 50.1% and 32.4%
    * - cell area at the first placement
      - about 999,000 um2

@@ -527,6 +527,16 @@ report of the run existed (integration notes, section Hand-off views).
    * - finished stream (``make finish-gds``)
      - a stream with two top cells, and a seal ring drawn for another die
      - each stops the script with an error
+   * - fill space in the finished stream (``make finish-gds``)
+     - run 046's merged stream, with a copy of the finish script that leaves the close fill cells in
+       place
+     - ``RuntimeError: 25 places of layer 10/22 fill closer than 0.42 um remain``, exit 1; the
+       script itself took out 50, 30 and 8 cells of Metal2, Metal3 and Metal4 fill there (run 047)
+   * - space beside wide TopMetal2 lines (``make wide-space``)
+     - run 046's finished stream, whose two 10 um ring wires ran 3 um apart
+     - ``WIDE SPACE FAIL: 2 places where a TopMetal2 line wider than 5.0 um has less than 5.0 um
+       of space over more than 50.0 um``, at (1408.80, 346.38) and (1408.80, 2469.72), exit 1
+       (run 047)
    * - routing layers (``make final-floorplan``)
      - copies of the final DEF of run 015 with one wire moved to TopMetal1, with a TopVia1 via in a
        signal net, and with the ``irq`` pin moved off its bond pad

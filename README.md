@@ -10,17 +10,17 @@ sample windows, the bin metrics of whole packets, the decoder's priors and the r
 
 ![Final layout](doc/images/final.png)
 
-The picture is the final layout of run 046 without its wiring, drawn by `make layout-image` from
+The picture is the final layout of run 048 without its wiring, drawn by `make layout-image` from
 its final DEF. It shows the pad ring, the six
 macro rows facing their logic bands, and the central spine. Cells are coloured by unit: window
 engine green, packet finder yellow, packet decoder cyan, register file, SPI slave and BIST sequencer
 magenta, sample front end red. The power grid alone is drawn in the design plan, section Power
 grid. The stream adds the kit's seal ring and the fill.
 
-## Current layout: release 1.3 with two RTL mends
+## Current layout: release 1.3 with two RTL mends, to the kit's extra rules
 
 Main holds release 1.3's design with two defects of its RTL mended, laid out again with the same
-flow and signed off at both levels (runs 044 to 046). A lowered `CH_TIMEOUT` now aborts a locked
+flow and signed off at both levels (runs 044 to 048). A lowered `CH_TIMEOUT` now aborts a locked
 packet at once when the silence already counted exceeds it, and the memory self-test's results
 cross to the host's clocks in order: `bist_done` changes at least three core cycles apart from
 `bist_fail`, `BIST_MAP` and `BIST_BUSY`, and `READY` three apart from `BIST_BUSY`, so that a status
@@ -29,12 +29,21 @@ byte or a pin sample that shows `BIST_DONE` carries that test's `BIST_FAIL` and 
 mended RTL at both core periods: the extra bench's `test=timeout_lower` and `make bist-status`.
 Nothing changes at the pins otherwise, and the locked bench passes as before.
 
+The layout meets the kit's extra DRC rules, which sign-off runs at both levels, and the kit's
+recommended space beside wide TopMetal2 lines (rule TM2.bR), which sign-off's drc does not report
+and `make wide-space` measures. The core ring's TopMetal2 wires stand 5 um apart and the pad
+straps are at most 28 um wide, since the kit asks for slits in wider top metal (design plan,
+section Power grid). The finish stage takes out every fill cell that stands closer to another than
+the kit's fill space (50, 30 and 8 cells of Metal2, Metal3 and Metal4 fill in run 048), and stops
+if any such pair is left. Run 048 keeps every cell of run 046 and every shape from Metal1 to
+TopVia1. Only the top metals' ring and straps and the fill differ.
+
 The new RTL led the clock tree builder to pad the leaves with 613 delay buffers under the skew
 bound of 0.12 ns, which cost 4.6 mW of clock power at 133 MHz for 0.004 ns of skew between
 talking registers (run 044). The bound is now 0.16 ns, and the SPI registers' shift clock is aimed
 0.25 ns ahead of the core registers', since `spi_miso`'s shift output path takes its slack from
-that arrival (run 045). `make signoff` in this checkout, on the layout of run 046, took
-69 minutes 58 seconds and ended with exit status 0:
+that arrival (run 045). `make signoff` in this checkout, on the layout of run 048, took
+91 minutes 3 seconds and ended with exit status 0:
 
     SIGNOFF OPEN lauderdale (not signed off): 26 passed; open: mutants, routing, electrical;
       not applicable: frozen, rebuilt, levels, faults, record
@@ -46,7 +55,7 @@ in signoff/pending with its cause: at both levels the 40 bond-pad port pins (`ro
 the `spi_miso` pad's 10.25 pF and `mutants:all`, and at the grade the locked bench's `test=meet`
 with its consequences (bench, gate-level runs, coverage and the mutation check).
 
-| Target | Specification (115 MHz) | Grade (133 MHz) | Run 046 at 115 / 133 MHz | Release 1.3 (run 043) | Source |
+| Target | Specification (115 MHz) | Grade (133 MHz) | Run 048 at 115 / 133 MHz | Release 1.3 (run 043) | Source |
 | --- | --- | --- | --- | --- | --- |
 | Setup, slow corner, 5% OCV, 3% uncertainty | met in func, shift and bist at every corner | the same at 7.5 ns | met at both (63 of 63 items each) | met at both | sign-off slack |
 | clk_core register margin | at least 0.435 ns | at least 0.375 ns | 1.855 / 0.696 ns | 1.827 / 0.668 ns | `make final-margins` |
@@ -58,16 +67,16 @@ with its consequences (bench, gate-level runs, coverage and the mutation check).
 | Port skew | within 3% of the period | | 0.576 ns in shift (1.2 ns allowed) | 0.454 ns | sign-off clocks |
 | Clock network power | at most 10 mW | at most 11.6 mW | 9.04 / 10.30 mW | 9.10 / 10.37 mW | sign-off power |
 | Power in the workload window | at most 50 mW | | 31.00 / 33.74 mW | 31.28 / 34.02 mW | sign-off power |
-| IR drop at the workload | at most 1.6% | at most 1.6% | 0.34% / 0.38% | 0.36% / 0.40% | sign-off ir |
-| Electromigration at 1.25 x the grade's load | under 70% | under 70% | cell pin 46.4%, grid wire 32.0%, via 15.5%, pad connection 6.2% of the derated limit | 50.1%, 32.4%, 15.9%, 6.3% | `make em-check` |
+| IR drop at the workload | at most 1.6% | at most 1.6% | 0.35% / 0.39% | 0.36% / 0.40% | sign-off ir |
+| Electromigration at 1.25 x the grade's load | under 70% | under 70% | cell pin 46.3%, grid wire 32.0%, via 15.5%, pad connection 6.0% of the derated limit | 50.1%, 32.4%, 15.9%, 6.3% | `make em-check` |
 | Cell area | | at most about 999,000 um2 at the first placement | 824,090 um2 at the first placement, 888,337 um2 final | 828,181 um2, 892,021 um2 | placement, sign-off placement |
 | Utilization | at most 61% after layout (floorplan check) | | 58.5% | 58.6% | `make final-floorplan` |
 | Routing | no overflow, 0 router markers, Metal1 to Metal5 | | one track of global route overflow on one gcell edge, 0 router markers; the 40 bond-pad port pins on TopMetal2 (listed) | the same | `make grt`, sign-off routing |
-| DRC, LVS | clean, with seal ring and fill | | 0 markers, density met; LVS clean (both levels) | clean | sign-off drc, lvs |
+| DRC, LVS | clean, with seal ring and fill | | 0 markers with the kit's extra rules, density met; TM2.bR met; LVS clean (both levels) | clean; extra rules not run | sign-off drc, lvs, `make wide-space` |
 | Scan | six chains balanced within one flop | | 1,391 and 1,392 flops, 8 lockup latches; shift passes on the final netlist | 1,390 and 1,391, 7 latches | `make final-scan-sim` |
 | Memory BIST | at 115 MHz | at 133 MHz | passes on the final netlist (`bist_done` low 5,124 cycles) and in both levels' gate-level runs | passes | `make final-bist-sim`, sign-off gatesim |
 | Equivalence | final netlist equal to the RTL | | equivalent (own check and sign-off's equiv) | equivalent | `make final-equivalence`, sign-off equiv |
-| Bench | twelve runs pass | twelve runs at 7.5 ns | 17 of 17 at 115 MHz (240 s of CPU); at 7.5 ns `test=meet` fails on its last case (listed; 263 s) | the same (457 s, 514 s) | sign-off bench |
+| Bench | twelve runs pass | twelve runs at 7.5 ns | 17 of 17 at 115 MHz (258 s of CPU); at 7.5 ns `test=meet` fails on its last case (listed; 303 s) | the same (457 s, 514 s) | sign-off bench |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | | 100% and 99.6%; 25 of 30, 16 of 20 (listed); neither can run at the grade (listed) | 100%, 99.6%; 25 of 30, 16 of 20 | sign-off coverage, mutants |
 | Prior loop, demapper pass | at most 30 cycles; 64 cycles per SF9 symbol | | 23 cycles; 63.96 cycles | 23; 63.96 | bench |
 | Hand-off views | read back | | pass, with each level's constraints against its own sign-off report | pass | `make handoff-check` |
@@ -84,10 +93,10 @@ shift clock. Still open:
 - clk_core skew of 0.177 ns at slow between registers that talk, against about 0.15 ns (release
   1.3: 0.193 ns).
 - At 115 MHz three release 1.1 figures are still not kept, each within its limit and each closer:
-  power 31.00 mW (30.88), IR drop 0.34% (0.28%) and cell area 888,337 um2 (884,770).
+  power 31.00 mW (30.88), IR drop 0.35% (0.28%) and cell area 888,337 um2 (884,770).
 - The SRAM clock gates are not built on their read flops' branch.
 - Detailed routing started with one track of global route overflow on one gcell edge beside bin
-  bank 5, and routed with 0 markers (runs 042 to 046).
+  bank 5, and routed with 0 markers (runs 042 to 048).
 - The project's rows: the cell count (33,563 at 7.5 ns against about 31,000) and the bench time.
 - The run was made in this checkout, not from a clean clone, and no release was tagged.
 
@@ -285,21 +294,22 @@ file, which the current lock also holds. Release 1.3 is built the same way from 
 
 Sign-off judges everything it measures. The project's own scripts cover the rest, and
 `make signoff` runs them beside the two sign-off levels on the final netlist and layout, the timing
-reports at both core periods. The results below are run 046's:
+reports at both core periods. The results below are run 048's:
 
-| Check | Target | Result (run 046) |
+| Check | Target | Result (run 048) |
 | --- | --- | --- |
 | Scan shift through all six chains, patterns setting every soft-reset bit | `make final-scan-sim` | passes on the final netlist, from an unknown and a random start |
 | Memory self-test, clean and with each SRAM corrupted | `make final-bist-sim` | passes, and names each corrupted SRAM; `bist_done` low for 5,124 cycles |
 | Order of the self-test results towards the SPI clock and the pins, at both periods | `make bist-status` | passes on the RTL |
 | No control output unknown after reset (four-state) | `make xcheck` | passes |
 | Equivalence of the final netlist with the RTL | `make final-equivalence` | equivalent |
-| Electromigration at 125 C and 1.25 times the grade's workload, and each pad's current | `make em-check` | passes: worst cell pin 46.4%, grid wire 32.0%, via 15.5%, pad connection 6.2% of the derated limit; the six pads of each net add up to the load within 0.004% |
+| Electromigration at 125 C and 1.25 times the grade's workload, and each pad's current | `make em-check` | passes: worst cell pin 46.3%, grid wire 32.0%, via 15.5%, pad connection 6.0% of the derated limit; the six pads of each net add up to the load within 0.002% |
 | Skew, insertion delay and SRAM clock lead | `make final-clocks` | passes: clk_core 0.177 ns between talking registers and 0.214 ns spread, insertion 2.58 ns mean (slow); every SRAM at least 0.300 ns ahead of its read registers |
 | Setup margins of registers and SRAMs per clock and mode, at both periods | `make final-margins` | reported above |
 | Timing under both standard-cell revisions, every mode and corner, both periods | `make revision-timing` | no negative slack in 36 sessions; worst hold +0.067 ns (0.1.3) and +0.044 ns (0.1.4) |
 | Utilization, keep-outs, pin sides, orientation, chains, routing layers of every signal shape | `make final-floorplan` | passes: 58.5%, chains of 1,391 or 1,392 flops, nothing above Metal5 but the port pins |
 | Via4 arrays on every SRAM supply pin shape | `make strap-vias` | passes: all 2,256 shapes with their full arrays |
+| Space beside wide TopMetal2 lines in the finished stream (the kit's recommended rule TM2.bR, which sign-off's drc does not report) | `make wide-space` | passes: no line wider than 5 um has less than 5 um of space over more than 50 um |
 | Every cell's LEF found by the stream merge | `make merge-check` (part of `make final`) | passes |
 | Pad order and bond-pad centres against the plan | `make pad-table-check` | passes in CI on the placed DEF; the table stands in the integration notes |
 | Hand-off views read back | `make handoff` (`make handoff-check`) | passes: abstract, netlists, supplies, SPEF at each corner, timing model against flat timing, each level's constraints against its sign-off slack |
@@ -364,6 +374,6 @@ SRAM inputs), `make final`, `make finish-gds`, `make handoff`, `make final-margi
 (endpoints under 5% of the period by class and unit), `make pad-table`, `make layout-image`,
 `make bench` (one level, `CONFIG=signoff/lauderdale_133.toml` for the grade), `make xcheck`,
 `make revision-timing`, `make strap-vias`, `make handoff-check`, `make mutant-compare`,
-`make bist-status`, `make merge-check` (the stream merge found every cell's LEF).
+`make bist-status`, `make merge-check` (the stream merge found every cell's LEF), `make wide-space`.
 
 Build results go to `build/`, which may be a link to a cache folder.
